@@ -1,0 +1,610 @@
+================================
+kitale-are integration notes
+================================
+
+The engine is hardened in two levels. ``are_lane`` is built once and placed
+four times (``u_lane0`` to ``u_lane3``), ``are_tracker`` once (``u_tracker``),
+and ``are_top`` joins them with its logic in the strips and channels.
+These notes give what the levels agree on: the partition ports and their
+cycles, the port budgets, the pin orders, the clock latencies, the assumed
+bump map and the views handed over. The top's ports and registers are
+given in *kitale-are interface*, and the floorplan in *kitale-are
+specification*, section 11.
+
+
+1. Partition ports
+==================
+
+Each partition input goes straight into a flop, or into a macro's address
+pins, and each output comes straight from a flop. No path crosses a
+partition without a register. ``rst_n`` of each partition is a synchronous,
+active-low reset driven by its own register in the top. The cycle column
+places each port in the cycle table of *kitale-are specification*, section
+4.1, with cycle 0 the transfer at the top's pins. "Level" marks a port that is
+held, not tied to a cycle.
+
+1.1 are_lane
+------------
+
+The lane's ports are listed below. No parameter is overridden at
+instantiation, and ``ADDERS`` keeps its default of 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 11 58
+
+   * - Port
+     - Dir
+     - Width
+     - Cycle
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - level
+     - synchronous reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - level
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - shift
+     - chains, ``scan_out`` tied to 0 in the RTL until stitched
+   * - ``in_valid``
+     - in
+     - 1
+     - 2
+     - beat or pseudo-beat
+   * - ``in_addr``
+     - in
+     - 7
+     - 2
+     - sum row ``{slot, beat}``
+   * - ``in_data``
+     - in
+     - 128
+     - 2
+     - 8 BF16 elements, zero for pseudo-beats
+   * - ``dec_accum``
+     - in
+     - 1
+     - 4
+     - add the beat that entered two cycles earlier into its sum and write
+       the sum back
+   * - ``dec_first``
+     - in
+     - 1
+     - 4
+     - with ``dec_accum``, add to +0 instead of the stored or in-flight sum
+   * - ``dec_emit``
+     - in
+     - 1
+     - 4
+     - push a result, the new sum with ``dec_accum`` and the stored sum
+       without it (replay), rounded to BF16
+   * - ``res_take``
+     - in
+     - 1
+     - level
+     - from the egress, registered in the lane. While the registered value is
+       1, the queue head moves to the output flops.
+   * - ``res_valid``
+     - out
+     - 1
+     - 7 or later
+     - one cycle per result leaving the queue
+   * - ``res_data``
+     - out
+     - 128
+     - 7 or later
+     - 8 BF16 sums
+
+The result queue holds 8 entries. A result pushed at the end of cycle 6 into
+an empty queue, while the registered ``res_take`` is 1, goes straight to the
+output flops and is on the ports in cycle 7.
+
+1.2 are_tracker
+---------------
+
+The tracker's ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 11 51
+
+   * - Port
+     - Dir
+     - Width
+     - Cycle
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     -
+     - as for the lane
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - shift
+     - as for the lane
+   * - ``in_valid``
+     - in
+     - 1
+     - 2
+     - beat or pseudo-beat
+   * - ``in_kind``
+     - in
+     - 2
+     - 2
+     - 0 contribution, 1 replay pseudo-beat, 2 scan pseudo-beat
+   * - ``in_malformed``
+     - in
+     - 1
+     - 2
+     - reserved header bits not zero
+   * - ``in_slot``, ``in_beat``, ``in_child``, ``in_seq``, ``in_epoch``
+     - in
+     - 5, 2, 5, 10, 4
+     - 2
+     - header fields
+   * - ``dec_accum``, ``dec_first``, ``dec_emit``
+     - out
+     - 1 each
+     - 4
+     - decision to all four lanes
+   * - ``nores``
+     - out
+     - 1
+     - 4
+     - pulse, the beat or pseudo-beat will produce no result and returns its
+       entry
+   * - ``hdr_valid``, ``hdr_data``
+     - out
+     - 1, 48
+     - 7 or later
+     - header queue head in ``res_hdr`` format, in lockstep with the lanes
+   * - ``res_take``
+     - in
+     - 1
+     - level
+     - the same signal as the lanes get, in the same cycle
+   * - ``pb_valid``
+     - out
+     - 1
+     - any
+     - pulse, asks for four pseudo-beats (beats 0 to 3) of ``pb_slot``
+   * - ``pb_kind``, ``pb_slot``
+     - out
+     - 2, 5
+     - with ``pb_valid``
+     - kind as ``in_kind``, and slot
+   * - ``pb_done``
+     - in
+     - 1
+     - any
+     - pulse, the four pseudo-beats have been injected. One request is
+       outstanding at most.
+   * - ``msg_valid``, ``msg_data``
+     - out
+     - 1, 32
+     - 3 after an ack
+     - credit or resend request in ``cmsg_data`` format
+   * - ``msg_credit_free``, ``msg_resend_free``
+     - in
+     - 1 each
+     - any
+     - pulse, one entry of that queue has left at the pins. The tracker
+       starts with 8 of each.
+   * - ``hold_complete``
+     - in
+     - 1
+     - level
+     - ``res_ready`` low or fewer than four free result entries
+   * - ``hold_open``
+     - in
+     - 1
+     - level
+     - the ingress holds ``ctb_ready`` low for lack of result entries
+   * - ``ack_valid``, ``ack_data``
+     - in
+     - 1, 32
+     - 1
+     - acknowledgement from the east strip's pin register
+   * - ``cfg_valid``
+     - in
+     - 1
+     - level
+     - the configuration has been loaded since the core reset
+   * - ``cfg_child_mask``, ``cfg_timeout``, ``cfg_replay_limit``,
+       ``cfg_epoch``
+     - in
+     - 32, 24, 3, 4
+     - level
+     - held between loads
+   * - ``cmd_valid``
+     - in
+     - 1
+     - any
+     - pulse, a command from the core side of the register path
+   * - ``cmd_kind``
+     - in
+     - 2
+     - with ``cmd_valid``
+     - 0 read, 1 release the FAILED slots in ``cmd_mask``, 2 clear the
+       counters
+   * - ``cmd_addr``
+     - in
+     - 5
+     - with ``cmd_valid``
+     - read index, 0 ``STATE_LO``, 1 ``STATE_HI``, 2 ``FAILED``, and 16 + n
+       for counter n (0 ``ACCEPTED`` to 11 ``TIMEOUTS`` in register order)
+   * - ``cmd_mask``
+     - in
+     - 32
+     - with ``cmd_valid``
+     - slots to release
+   * - ``cmd_done``, ``cmd_rdata``
+     - out
+     - 1, 32
+     - any
+     - pulse when the command is done, and read data held until the next
+       command
+
+The configuration registers are read from the values that the top holds for
+``cfg_*``, and the tracker does not serve them.
+
+
+2. Partition port budgets
+=========================
+
+The first budgets give the outside 60% of the period on each partition input
+and output, which leaves at most 470 ps inside. Because each port meets a flop
+right behind it, the inside needs only the wire to that flop with its setup,
+or the flop's clock-to-output with the wire to the pin. The outside takes the
+top's repeaters and the register in the other level. The budgets are counted
+from the mean clock arrival at the partition's registers, and are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Mode
+     - Input delay, max
+     - Input delay, min
+     - Output delay, max
+     - Output delay, min
+   * - ``func``
+     - 706 ps
+     - -20 ps
+     - 706 ps
+     - -20 ps
+   * - ``shift``
+     - 6.0 ns
+     - -20 ps
+     - 6.0 ns
+     - -20 ps
+
+The budgets hold for all ports of both partitions except ``clk``. The min
+delays of -20 ps keep a hold margin of 20 ps at the ports in the partition's
+own run, against data that changes right at the mean clock arrival. The
+lane's ``in_addr`` and the tracker's ``in_slot`` and ``in_beat`` drive macro
+address pins, which need 50 ps of hold, and that check is part of the
+partition's own run.
+
+The flat run over both levels times the real arrivals. A hold miss at a
+partition port found there is fixed with delay cells in the top's strips and
+channels, and the partitions' views stay as signed off. The registers on port
+paths are kept close to the mean clock arrival of their level, as the
+sign-off's port-skew check requires.
+
+
+3. Pin orders
+=============
+
+3.1 Top, west and east edges
+----------------------------
+
+Bus ranges in these tables are written low bit first, in the order in which
+the pins are placed. The west and east edges carry 596 pins each at a pitch of 0.275 um,
+alternating between M4 and M6. Each edge has a data group for the north row of
+lanes, a middle group facing the channel between the rows, and a data group
+for the south row. The data pins of the two lanes of a row are interleaved,
+so that bit ``i`` of both lanes enters at the height of the lanes'
+``in_data[i]`` or ``res_data[i]`` pin. The west edge is ordered as below,
+from north to south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Group
+     - y (um)
+     - Pins, north to south
+   * - north data
+     - 164 to 93.6
+     - for ``i`` from 127 down to 0, ``ctb_data[i]`` then
+       ``ctb_data[128+i]`` (``u_lane0``, ``u_lane1``)
+   * - middle
+     - 93.6 to 70.4
+     - ``ctb_valid``, ``ctb_ready``, ``ctb_hdr[0]`` to ``ctb_hdr[47]``,
+       ``cmsg_valid``, ``cmsg_ready``, ``cmsg_data[0]`` to ``cmsg_data[31]``
+   * - south data
+     - 70.4 to 0
+     - for ``i`` from 0 up to 127, ``ctb_data[256+i]`` then
+       ``ctb_data[384+i]`` (``u_lane2``, ``u_lane3``)
+
+The east edge follows the same pattern, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Group
+     - y (um)
+     - Pins, north to south
+   * - north data
+     - 164 to 93.6
+     - for ``i`` from 127 down to 0, ``res_data[i]`` then
+       ``res_data[128+i]``
+   * - middle
+     - 93.6 to 70.4
+     - ``res_valid``, ``res_ready``, ``res_hdr[0]`` to ``res_hdr[47]``,
+       ``ack_valid``, ``ack_ready``, ``ack_data[0]`` to ``ack_data[31]``
+   * - south data
+     - 70.4 to 0
+     - for ``i`` from 0 up to 127, ``res_data[256+i]`` then
+       ``res_data[384+i]``
+
+3.2 Top, north edge
+-------------------
+
+The north edge carries 136 pins on M5 and M7. Each lane's scan pins stand
+above its column, and the other pins above the tracker column with ``clk`` at
+the middle of the edge (x = 169 um). The order from west to east is given
+below. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Group
+     - x (um)
+     - Pins, west to east
+   * - west lanes
+     - 20 to 124
+     - ``scan_in[0:3]``, ``scan_out[0:3]``, ``scan_in[8:11]``,
+       ``scan_out[8:11]``
+   * - middle, west of ``clk``
+     - 136 to 169
+     - ``scan_in[16:23]``, ``scan_out[16:23]``, ``psel``, ``penable``,
+       ``pwrite``, ``paddr[0:11]``, ``pwdata[0:31]``
+   * - middle
+     - 169
+     - ``clk``
+   * - middle, east of ``clk``
+     - 169 to 202
+     - ``pclk``, ``presetn``, ``rst_n``, ``scan_en``, ``prdata[0:31]``,
+       ``pready``, ``pslverr``, ``scan_in[24]``, ``scan_out[24]``
+   * - east lanes
+     - 214 to 318
+     - ``scan_in[4:7]``, ``scan_out[4:7]``, ``scan_in[12:15]``,
+       ``scan_out[12:15]``
+
+3.3 are_lane
+------------
+
+The lane's pins are given below in the lane's frame (R0), with its outer edge,
+which holds the macros, to the south and its inner edge to the north. In the
+north row (MX) the same order appears mirrored. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Edge
+     - Layer, pitch
+     - Pins
+   * - west
+     - M4, 0.5 um
+     - from y = 70 down to 2.5, ``in_valid``, ``in_addr[0:6]``,
+       ``in_data[0]`` to ``in_data[127]``
+   * - east
+     - M4, 0.5 um
+     - from y = 70 down to 6, ``res_valid``, ``res_data[0]`` to
+       ``res_data[127]``
+   * - north
+     - M5, 1 um
+     - centred on x = 52, west to east, ``scan_in[0:3]``, ``scan_en``,
+       ``rst_n``, ``clk``, ``dec_accum``, ``dec_first``, ``dec_emit``,
+       ``res_take``, ``scan_out[0:3]``
+
+3.4 are_tracker
+---------------
+
+The tracker's pins are given below in the tracker's frame (R0). Its west pins lie in
+the 21.6 um between its two macros, level with the channel between the lane
+rows. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Edge
+     - Layer, pitch
+     - Pins
+   * - west
+     - M4, 0.24 um
+     - centred on y = 44.4, north to south, ``msg_valid``, ``msg_data[0:31]``,
+       ``msg_credit_free``, ``msg_resend_free``, ``pb_valid``,
+       ``pb_kind[0:1]``, ``pb_slot[0:4]``, ``pb_done``, ``hold_open``,
+       ``nores``, ``in_valid``, ``in_kind[0:1]``, ``in_malformed``,
+       ``in_slot[0:4]``, ``in_beat[0:1]``, ``in_child[0:4]``,
+       ``in_seq[0:9]``, ``in_epoch[0:3]``, ``dec_accum``, ``dec_first``,
+       ``dec_emit`` (79 pins)
+   * - east
+     - M4, 0.5 um
+     - centred on y = 44.4, north to south, ``ack_valid``, ``ack_data[0:31]``,
+       ``hold_complete``, ``res_take``, ``hdr_valid``, ``hdr_data[0:47]``
+       (84 pins)
+   * - north
+     - M5, 0.4 um
+     - west to east, ``cfg_valid``, ``cfg_child_mask[0:31]``,
+       ``cfg_timeout[0:23]``, ``cfg_replay_limit[0:2]``, ``cfg_epoch[0:3]``,
+       ``scan_in[0:3]``, ``scan_en``, ``rst_n``, ``clk`` (at x = 33),
+       ``scan_out[0:3]``, ``cmd_valid``, ``cmd_kind[0:1]``,
+       ``cmd_addr[0:4]``, ``cmd_mask[0:31]``, ``cmd_done``,
+       ``cmd_rdata[0:31]`` (148 pins)
+
+
+4. Clock latencies
+==================
+
+The planned latencies of ``clk`` at SS are given below. Each partition's
+Liberty views carry the insertion delay of its routed tree, and the top's
+trunk is balanced against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Path
+     - Planned
+     - Measured
+   * - top ``clk`` pin to each partition's ``clk`` pin
+     - about 300 ps
+     - to be measured
+   * - lane ``clk`` pin to its flops
+     - about 250 ps
+     - to be measured
+   * - lane ``clk`` pin to its macros
+     - 0 to 20 ps before its flops
+     - to be measured
+   * - tracker ``clk`` pin to its flops
+     - about 250 ps
+     - to be measured
+   * - tracker ``clk`` pin to its macros
+     - 0 to 20 ps before its flops
+     - to be measured
+   * - top ``clk`` pin to the top's flops
+     - about 550 ps
+     - to be measured
+   * - skew over all sinks, flat
+     - at most 100 ps
+     - to be measured
+
+The clock report lists the insertion delay of each partition and each macro
+at SS, TT and FF. ``pclk`` reaches only ``are_apb`` and the APB side of the
+handshakes, and has no latency target.
+
+
+5. Bump map for static IR
+=========================
+
+The IR run of the top needs feed points from the chip. Until the chip's map
+is known, the engine assumes VDD and VSS bumps in a checkerboard of 50 um
+pitch over the die, centred on it. In die coordinates (um), bump ``(i, j)``
+lies at x = 19 + 50i and y = 7 + 50j, for ``i`` from 0 to 6 and ``j`` from 0
+to 3. It is VDD when ``i + j`` is even and VSS when it is odd, which gives 14
+of each as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - y \\ x
+     - 19
+     - 69
+     - 119
+     - 169
+     - 219
+     - 269
+     - 319
+   * - 157
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 107
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 57
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 7
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+Each bump feeds the M9 strap of its net nearest to it, at the bump's y.
+The top's M9 mesh therefore places a VDD strap and a VSS strap within 2 um of
+each bump column. A partition's IR run is fed at its M5 supply pins, as
+the sign-off does for a hardened block, and its drop adds to the top's drop
+at those pins.
+
+
+6. Hand-off views
+=================
+
+The Makefile builds the views below from the routed databases of each level.
+The partitions' views are what the top is built and timed against, and the
+top's views are what the chip takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - View
+     - Levels
+     - Notes
+   * - GDS
+     - lane, tracker, top
+     - the top's GDS includes the partitions
+   * - LEF
+     - lane, tracker, top
+     - abstract with pins, obstructions and the M5 (partitions) or M9 (top)
+       supply pins
+   * - Liberty
+     - lane, tracker, top
+     - SS, TT and FF, each written in a separate session from an SDC
+       without a driving cell on the clock, with the routed clock latency
+   * - netlist
+     - lane, tracker, top
+     - final Verilog after routing
+   * - SPEF
+     - lane, tracker, top
+     - extracted parasitics, one set for ASAP7
+   * - SDC
+     - lane, tracker, top
+     - ``func`` and ``shift`` modes, with the budgets above for partitions and
+       those of *kitale-are interface*, section 1, for the top
+   * - clock report
+     - flat
+     - insertion delay per partition and per macro, skew over all sinks
+   * - pin orders and budgets
+     - all
+     - sections 2 and 3 of these notes

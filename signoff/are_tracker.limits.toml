@@ -1,0 +1,27 @@
+# kitale-are tracker partition: limits of the specification
+kind = "block"
+kit  = "asap7"
+cells = 36000                        # twice the tracker's estimate of 18000 cells
+
+[limits]
+ir_drop_pct = 1.0                    # the partition's share of 3% per rail; the top takes 2%
+
+[routing]
+top_layer        = "M5"              # partitions route on M1 to M5
+top_supply_layer = "M5"
+
+[power]
+macro_mw = { fakeregfile_128x64 = 1.5, fakeregfile_32x46 = 1.5 }   # 1R1W macro at full rate
+
+# Clocks
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0                # scan shift at 100 MHz
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 1.176               # core at 850 MHz
+uncertainty_ns = [0.010, 0.035]
