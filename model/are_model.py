@@ -525,8 +525,8 @@ class Engine:
 
     def _emit(self, slot_index, beat, replay):
         slot = self.slots[slot_index]
-        header = res_header(slot_index, beat, slot.seq, replay, slot.replay_count,
-                            self.config.epoch)
+        count = slot.replay_count if replay else 0
+        header = res_header(slot_index, beat, slot.seq, replay, count, self.config.epoch)
         self.results.append(Result(header, round_sums(slot.rows[beat].sums)))
         self._count("replays" if replay else "results")
 

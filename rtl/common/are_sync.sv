@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// are_sync.sv  Two-flop synchronizer
+// ----------------------------------------------------------------------------
+
+module are_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  // Neither stage is reset, so the first stage feeds only the second.
+  logic [WIDTH-1:0] meta_q;
+  logic [WIDTH-1:0] sync_q;
+
+  always_ff @(posedge clk) begin
+    meta_q <= data_in;
+    sync_q <= meta_q;
+  end
+
+  assign data_out = sync_q;
+
+endmodule
