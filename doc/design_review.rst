@@ -199,3 +199,15 @@ A second reading of the plan found the cases below. Each is settled in
        cleared and a credit for that sequence sent
      - bench run that fails a slot, releases it by software and checks the
        credit and the resent reduction
+   * - P1
+     - Found by the pipeline model. Slot 5 completes, a duplicate of its
+       beat 0 is dropped, and the ack releases the slot. A beat of the next
+       use for the same row, two cycles behind the duplicate, takes the
+       duplicate's bitmap from the bypass instead of the empty row, opens the
+       slot without the first-beat flag and is added to the old sum.
+     - breaks function
+     - a release, a software clear and a reset also empty the bypass stages
+       that hold the slot, and a row-valid clear wins over a bitmap write to
+       the same row on the same edge
+     - Murphi pipeline model (passes with the fix); a directed top bench case
+       is still to be written

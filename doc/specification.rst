@@ -827,14 +827,46 @@ shares.
 ========================
 
 The message protocol and the tracker pipeline are model-checked in Murphi
-before the tracker RTL is written. The message model has children, the
-engine and the parent with lost, repeated and late messages, and a message
-that a state does not expect is an error. The pipeline model runs the tracker
-cycle by cycle with its bitmap, context and row-valid tables and only the
-stalls and forwarding that section 4 gives. Both check ownership, data, order
-and deadlock at the smallest size at which requests collide. Their findings,
-what they leave out and the tests made from their counterexamples are to be
-recorded here after their first runs.
+with rumur (``make model``, outside CI). The message model joins two children,
+the engine with one slot and the parent by channels that lose, repeat and
+delay messages, and treats a message that a state does not expect as an error.
+The pipeline model runs the tracker's classify stage one clock edge per rule,
+with the bitmap, context and row-valid tables, the two-deep bypasses and only
+the stalls of section 4. The results of the runs are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Model
+     - Size
+     - States
+     - Result
+   * - ``are_messages``
+     - 1 slot, 2 children, 1 beat, sequences modulo 4, 2 epochs, limit 2
+     - 10,019,264
+     - no error, 157 s
+   * - ``are_pipeline``
+     - 1 slot, 2 beats, 2 children, sequences modulo 2, limit 2
+     - 937,503
+     - no error, 27 s
+
+The pipeline model found one fault of the plan (finding P1). A release or a
+software clear emptied the row-valid flops but not the bypass stages, so a
+dropped duplicate of the old use still in a bypass stage could hand its bitmap
+to a beat of the next use that followed within two cycles. That beat then
+opened the slot without the first-beat flag, and the lanes added it to the
+released sum. A release, a clear and a reset therefore also empty the bypass
+stages that hold the slot, and a row-valid clear wins over a bitmap write to
+the same row on the same edge. The tracker RTL is built that way.
+
+Both models are cut down to finish within five minutes. A second slot, a second
+beat in the message model, changes of ``CHILD_MASK``, back-pressure with its
+timer holds, the lanes' sums and the fail decision taken from the context
+macro's count are left out. Deadlock freedom is checked as safety only (no
+stuck state, no expiry without a lost message), since the liveness proof did
+not finish. The model files list the decisions that their writer made where
+this specification is silent.
 
 
 15. Figures from runs
