@@ -65,43 +65,11 @@ module are_apb (
   );
 
   // ---------------------------------------------------------------------------
-  // Pin registers
-  // ---------------------------------------------------------------------------
-
-  logic        psel_q;
-  logic        penable_q;
-  logic        pwrite_q;
-  logic [11:0] paddr_q;
-  logic [31:0] pwdata_q;
-  logic        clk_pins;
-
-  always_ff @(posedge pclk) begin
-    if (!rst_n) begin
-      psel_q    <= 1'b0;
-      penable_q <= 1'b0;
-    end else begin
-      psel_q    <= psel;
-      penable_q <= penable;
-    end
-  end
-
-  are_clock_gate u_gate_pins (
-    .clk       (pclk),
-    .enable    (psel),
-    .scan_en   (scan_en),
-    .clk_gated (clk_pins)
-  );
-
-  always_ff @(posedge clk_pins) begin
-    pwrite_q <= pwrite;
-    paddr_q  <= paddr;
-    pwdata_q <= pwdata;
-  end
-
-  // ---------------------------------------------------------------------------
   // Address decode
   // ---------------------------------------------------------------------------
 
+  // The decode works on the pins in the setup phase, so that an access which
+  // never reaches the core can be answered in its first access cycle.
   logic       word_in_map;
   logic [4:0] word;
   logic       is_ctrl;
@@ -112,8 +80,8 @@ module are_apb (
   logic [4:0] tracker_index;
   logic       refused;
 
-  assign word_in_map = paddr_q[11:7] == 5'd0 && paddr_q[1:0] == 2'd0;
-  assign word        = paddr_q[6:2];
+  assign word_in_map = paddr[11:7] == 5'd0 && paddr[1:0] == 2'd0;
+  assign word        = paddr[6:2];
 
   always_comb begin
     is_ctrl         = 1'b0;
@@ -158,8 +126,8 @@ module are_apb (
   end
 
   // REPLAY_LIMIT takes 1 to 7 only
-  assign refused = pwrite_q && is_config && config_field == FIELD_REPLAY_LIMIT
-                && (pwdata_q[31:3] != 29'd0 || pwdata_q[2:0] == 3'd0);
+  assign refused = pwrite && is_config && config_field == FIELD_REPLAY_LIMIT
+                && (pwdata[31:3] != 29'd0 || pwdata[2:0] == 3'd0);
 
   // ---------------------------------------------------------------------------
   // Access classes
@@ -177,19 +145,61 @@ module are_apb (
     access_index    = tracker_index;
     if (is_config) begin
       core_access  = !refused;
-      access_op    = pwrite_q ? OP_WRITE : OP_READ;
+      access_op    = pwrite ? OP_WRITE : OP_READ;
       access_index = {3'd0, config_field};
-    end else if (pwrite_q) begin
+    end else if (pwrite) begin
       if (is_failed) begin
         core_access     = 1'b1;
         access_cmd_kind = CMD_CLEAR_FAILED;
-      end else if (is_ctrl && pwdata_q[1]) begin
+      end else if (is_ctrl && pwdata[1]) begin
         core_access     = 1'b1;
         access_cmd_kind = CMD_CLEAR_COUNTERS;
       end
     end else begin
       core_access = is_tracker_read;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
+
+  logic        psel_q;
+  logic        penable_q;
+  logic        pwrite_q;
+  logic [31:0] pwdata_q;
+  logic        core_access_q;
+  logic        refused_q;
+  logic [1:0]  access_op_q;
+  logic [1:0]  access_cmd_kind_q;
+  logic [4:0]  access_index_q;
+  logic        clk_pins;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      psel_q    <= 1'b0;
+      penable_q <= 1'b0;
+    end else begin
+      psel_q    <= psel;
+      penable_q <= penable;
+    end
+  end
+
+  are_clock_gate u_gate_pins (
+    .clk       (pclk),
+    .enable    (psel),
+    .scan_en   (scan_en),
+    .clk_gated (clk_pins)
+  );
+
+  always_ff @(posedge clk_pins) begin
+    pwrite_q          <= pwrite;
+    pwdata_q          <= pwdata;
+    core_access_q     <= core_access;
+    refused_q         <= refused;
+    access_op_q       <= access_op;
+    access_cmd_kind_q <= access_cmd_kind;
+    access_index_q    <= access_index;
   end
 
   // ---------------------------------------------------------------------------
@@ -204,9 +214,13 @@ module are_apb (
 
   handshake_t handshake;
   logic       served;
+  logic       answered;
   logic       pending;
   logic       job_access;
 
+  logic       setup;
+  logic       answer;
+  logic       answer_error;
   logic       new_access;
   logic       respond;
   logic       respond_error;
@@ -217,9 +231,19 @@ module are_apb (
   logic       finish;
   logic       abort;
 
-  // Inputs are registered, so the access phase is seen a cycle late and stays
-  // visible for two cycles after pready. served blocks it until penable falls.
-  assign new_access = psel_q & penable_q & ~served & ~pending;
+  // An access that the core does not take is answered from the setup phase on
+  // the pins, so pready is up in its first access cycle. While link_up is low
+  // it takes the registered path below instead, which looks at link_up two
+  // cycles later, so an access just after a core reset is not refused.
+  assign setup        = psel & ~penable;
+  assign answer       = setup & link_up & ~core_access;
+  assign answer_error = refused;
+
+  // The registered access phase is seen a cycle late and stays visible for two
+  // cycles after pready. served blocks it until penable falls, and answered
+  // blocks it for an access that was answered from its setup phase. An access
+  // whose setup phase fell in the APB reset is still taken here.
+  assign new_access = psel_q & penable_q & ~served & ~answered & ~pending;
 
   always_comb begin
     respond       = 1'b0;
@@ -233,10 +257,10 @@ module are_apb (
 
     // new access: refused, served here, or left pending for the core
     if (new_access) begin
-      if (!link_up || refused) begin
+      if (!link_up || refused_q) begin
         respond       = 1'b1;
         respond_error = 1'b1;
-      end else if (!core_access) begin
+      end else if (!core_access_q) begin
         respond = 1'b1;
       end else begin
         accept = 1'b1;
@@ -279,6 +303,7 @@ module are_apb (
       job_access <= 1'b0;
       pending    <= 1'b0;
       served     <= 1'b0;
+      answered   <= 1'b0;
     end else begin
       case (handshake)
         H_IDLE: begin
@@ -312,6 +337,12 @@ module are_apb (
       end else if (!penable_q) begin
         served <= 1'b0;
       end
+
+      if (answer) begin
+        answered <= 1'b1;
+      end else if (psel_q && penable_q) begin
+        answered <= 1'b0;
+      end
     end
   end
 
@@ -334,9 +365,9 @@ module are_apb (
     if (start_reload) begin
       bridge_op <= OP_RELOAD;
     end else begin
-      bridge_op       <= access_op;
-      bridge_cmd_kind <= access_cmd_kind;
-      bridge_index    <= access_index;
+      bridge_op       <= access_op_q;
+      bridge_cmd_kind <= access_cmd_kind_q;
+      bridge_index    <= access_index_q;
       bridge_data     <= pwdata_q;
     end
   end
@@ -433,14 +464,19 @@ module are_apb (
 
   are_clock_gate u_gate_response (
     .clk       (pclk),
-    .enable    (respond),
+    .enable    (respond | answer | !rst_n),
     .scan_en   (scan_en),
     .clk_gated (clk_response)
   );
 
-  // core_rdata has been still since before the core raised its ack
+  // prdata has a reset, unlike other data registers, because it must read 0
+  // while presetn is low. core_rdata has been still since the core raised ack.
   always_ff @(posedge clk_response) begin
-    prdata <= respond_core && !pwrite_q ? core_rdata : 32'd0;
+    if (!rst_n) begin
+      prdata <= 32'd0;
+    end else begin
+      prdata <= respond_core && !pwrite_q ? core_rdata : 32'd0;
+    end
   end
 
   always_ff @(posedge pclk) begin
@@ -448,8 +484,8 @@ module are_apb (
       pready  <= 1'b0;
       pslverr <= 1'b0;
     end else begin
-      pready  <= respond;
-      pslverr <= respond_error;
+      pready  <= respond | answer;
+      pslverr <= respond_error | (answer & answer_error);
     end
   end
 

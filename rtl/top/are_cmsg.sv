@@ -132,8 +132,25 @@ module are_cmsg (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start after two cycles of reset. Every flop may start from any
+  // value, and a single low cycle of rst_n can come from its own register.
+  logic reset_low;
+  logic reset_seen;
+
+  initial begin
+    reset_low  = 1'b0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n && msg_valid) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && msg_valid) begin
       assert (msg_data[1:0] == KIND_CREDIT || msg_data[1:0] == KIND_RESEND);
       assert (msg_data[31:30] == 2'd0);
       assert (msg_resend || msg_data[25:17] == 9'd0);

@@ -63,10 +63,27 @@ module are_cmsg_queue #(
   assign head_word = entry[read_ptr];
   assign empty     = count == 4'd0;
 
+  // Checks start after two cycles of reset. Every flop may start from any
+  // value, and a single low cycle of rst_n can come from its own register.
+  logic reset_low;
+  logic reset_seen;
+
+  initial begin
+    reset_low  = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The tracker sends no more than eight messages of a class ahead of its
   // free pulses, so the queue cannot overflow.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(push && !pop && count == 4'(DEPTH)));
       assert (!(pop && empty));
     end

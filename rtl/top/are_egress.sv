@@ -165,8 +165,25 @@ module are_egress (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start after two cycles of reset. Every flop may start from any
+  // value, and a single low cycle of rst_n can come from its own register.
+  logic reset_low;
+  logic reset_seen;
+
+  initial begin
+    reset_low  = 1'b0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (lane_valid == {4{hdr_valid}});
       assert (!arrive || take_later);
       assert (!(push && !pop && skid_count == 3'(DEPTH)));

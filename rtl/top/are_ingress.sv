@@ -220,8 +220,25 @@ module are_ingress (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start after two cycles of reset. Every flop may start from any
+  // value, and a single low cycle of rst_n can come from its own register.
+  logic reset_low;
+  logic reset_seen;
+
+  initial begin
+    reset_low  = 1'b0;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (free_total <= {1'b0, RESULT_ENTRIES});
       assert (!(beat_valid && inject_valid));
       assert (!(pb_valid && pb_pending));
