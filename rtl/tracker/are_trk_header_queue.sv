@@ -107,8 +107,27 @@ module are_trk_header_queue (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start after three edges of reset. Every flop may start from any
+  // value, and the first two low edges of the local reset can come from the
+  // top's reset register and this one alone, before the partitions that
+  // drive the tracker have been reset.
+  logic [1:0] reset_low;
+  logic       reset_seen;
+
+  initial begin
+    reset_low  = 2'b00;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    reset_low <= {reset_low[0], ~reset_n};
+    if (reset_low == 2'b11 && !reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && reset_n) begin
       assert (!(store && !release_entry && count == 4'(DEPTH)));
     end
   end

@@ -98,8 +98,15 @@ module are_trk_messages (
   logic [31:0] credit_sent;
   logic [31:0] release_held;
 
-  assign credit_drop   = {31'd0, class_open} << class_slot;
-  assign candidate_bit = {31'd0, candidate_valid} << candidate_slot;
+  // The slot decodes compare under their valid instead of shifting. The ack
+  // and beat slots are unknown until the first ack and beat after reset, and
+  // a shift by an unknown amount gives X in four-state simulation.
+  for (genvar s = 0; s < 32; s++) begin : g_decode
+    assign credit_drop[s]   = class_open & (class_slot == 5'(s));
+    assign candidate_bit[s] = candidate_valid & (candidate_slot == 5'(s));
+    assign credit_sent[s]   = credit_taken & (candidate_slot == 5'(s));
+    assign release_held[s]  = release_valid & ~release_sent & (release_slot == 5'(s));
+  end
 
   are_trk_first_set u_credit_first (
     .bits  (credit_pending & ~candidate_bit),
@@ -121,8 +128,6 @@ module are_trk_messages (
 
   // a slot that opens in this cycle sends no credit
   assign candidate_opens = class_open & (class_slot == candidate_slot);
-  assign credit_sent     = {31'd0, credit_taken} << candidate_slot;
-  assign release_held    = {31'd0, release_valid & ~release_sent} << release_slot;
 
   // A new reason to send wins over the credit leaving in the same cycle.
   always_ff @(posedge clk) begin
@@ -249,8 +254,27 @@ module are_trk_messages (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Checks start after three edges of reset. Every flop may start from any
+  // value, and the first two low edges of the local reset can come from the
+  // top's reset register and this one alone, before the partitions that
+  // drive the tracker have been reset.
+  logic [1:0] reset_low;
+  logic       reset_seen;
+
+  initial begin
+    reset_low  = 2'b00;
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    reset_low <= {reset_low[0], ~reset_n};
+    if (reset_low == 2'b11 && !reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && reset_n) begin
       assert (credit_tokens <= TOKENS);
       assert (resend_tokens <= TOKENS);
       assert (!(scan_load && resend_busy && scan_beat == 2'd0));

@@ -76,6 +76,29 @@ module are_trk_slots (
   );
 
   // ---------------------------------------------------------------------------
+  // Check enable
+  // ---------------------------------------------------------------------------
+
+  // Checks start after three edges of reset. Every flop may start from any
+  // value, and the first two low edges of the local reset can come from the
+  // top's reset register and this one alone, before the partitions that
+  // drive the tracker have been reset.
+  logic [1:0] reset_low;
+  logic       reset_seen;
+
+  initial begin
+    reset_low  = 2'b00;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_low <= {reset_low[0], ~reset_n};
+    if (reset_low == 2'b11 && !reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Per-slot state
   // ---------------------------------------------------------------------------
 
@@ -172,7 +195,7 @@ module are_trk_slots (
     // Releases and software clears act on COMPLETE and FAILED slots, which
     // classification leaves alone.
     always @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_seen && reset_n) begin
         assert (!((released || cleared) && (opened || completed || failed)));
       end
     end
