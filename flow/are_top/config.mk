@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the top level
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = are_top
+export DESIGN_NICKNAME = are_top
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_COMMON  := $(PROJECT_ROOT)/flow/common
+FLOW_TOP     := $(PROJECT_ROOT)/flow/are_top
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Every level's RTL is read, and the partitions stay black boxes, so that
+# only their ports are taken from it. The register-file models are read
+# because the partitions' wrappers name them, and stay black boxes too.
+TOP_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json)
+
+export VERILOG_FILES     := $(wildcard $(addprefix $(PROJECT_ROOT)/,$(TOP_RTL) rtl/macros/*.sv))
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/are_top.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES   = are_lane are_tracker fakeregfile_128x64 fakeregfile_32x46
+export SYNTH_CANONICALIZE_TCL = $(FLOW_TOP)/synth_blackboxes.tcl
+
+# Slow corner for mapping. LVT first gives the flops and the clock buffers,
+# as in the partitions, so that the top's tree matches theirs. The top's
+# logic is shallow, so it does without SLVT.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# ============================================================================
+# Partition views and corners
+# ============================================================================
+
+# TOP_VIEWS names the folder of the partitions' LEF and Liberty views. The
+# make fragment sets it from the floorplan on, once the views are written;
+# synthesis needs none.
+ifneq ($(TOP_VIEWS),)
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/are_lane.lef $(TOP_VIEWS)/are_tracker.lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/are_lane.SS.lib $(TOP_VIEWS)/are_tracker.SS.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/are_lane.SS.lib $(TOP_VIEWS)/are_tracker.SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/are_lane.FF.lib $(TOP_VIEWS)/are_tracker.FF.lib
+endif
+
+# The partitions' GDS joins the top's at the end. Their register files have
+# an empty layout in the kit.
+export ADDITIONAL_GDS  = $(foreach level,are_lane are_tracker,$(PROJECT_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/6_final.gds)
+export GDS_ALLOW_EMPTY = fake.*
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 20
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Columns from west to east: ingress strip, lane column, channel, tracker
+# column, channel, lane column, egress strip. Two rows of lanes with a
+# channel between them, 4 um off the north and south edges. The die and
+# core follow from the partitions' abstracts.
+export PRE_FLOORPLAN_TCL = $(FLOW_TOP)/outline.tcl
+export TOP_STRIP_WIDTH   = 20.0
+export TOP_CHANNEL_WIDTH = 12.0
+export TOP_EDGE_MARGIN   = 4.0
+export TOP_CORE_INSET    = 1.08
+
+# Assumed bump map: a checkerboard of 50 um pitch centred on the die
+export TOP_BUMP_PITCH = 50.0
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Partitions by query, mirrored in the north row, on the routing tracks
+export MACRO_PLACEMENT_TCL = $(FLOW_TOP)/block_place.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TOP_MIN_ROW_BAND    = 6.0
+
+# Top pins by edge in the order of the integration notes
+export POST_MACRO_PLACE_TCL = $(FLOW_TOP)/pins.tcl
+
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export PRE_TAPCELL_TCL    = $(FLOW_TOP)/rows.tcl
+export PDN_TCL            = $(FLOW_TOP)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Top cells go only in the strips, the channels and the regions above and
+# below the tracker. The channel mouths are kept half empty for routing.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TOP)/channel_density.tcl
+export TOP_MOUTH_DENSITY            = 0.5
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_TOP)/scan_stitch.tcl
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_TOP)/channel_release.tcl
+
+# Repair buffers on the nets from the north pins down to the lanes' inner
+# edges can land over a lane, where there are no rows. The legalizer may
+# carry them up to 100 um, to the nearest strip or channel.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {1850 370}
+export POST_DETAIL_PLACE_TCL  = $(FLOW_TOP)/place_finish.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The partitions' clock pins are sinks whose Liberty gives the insertion
+# delay of their routed trees, and the tree builder balances the top's
+# registers against it. The views must come from the routed partitions by
+# then. The SDC is read again once the tree is built, so that the port
+# budgets count from the tree's mean arrival.
+export PRE_CTS_TCL            = $(FLOW_TOP)/cts_wires.tcl
+export POST_CTS_TCL           = $(FLOW_TOP)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC            = $(SDC_FILE)

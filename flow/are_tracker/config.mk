@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the tracker partition
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = are_tracker
+export DESIGN_NICKNAME = are_tracker
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_COMMON  := $(PROJECT_ROOT)/flow/common
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES    := $(shell python3 $(FLOW_COMMON)/design_files.py $(PROJECT_ROOT)/designs/are_tracker.json)
+export SDC_FILE          = $(PROJECT_ROOT)/constraints/are_tracker.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# Slow corner for mapping; LVT first gives the flops and clock buffers.
+# Synthesis itself maps to LVT and RVT only (its DONT_USE_CELLS in
+# mk/flow.mk), and repair brings SLVT in where a path needs it.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The stock adder map (FAx1, HAxp5) and yosys's own ABC pass give slow
+# carry chains in the timers and counters, so both are left out.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# Keep the units as modules, so that equal registers of different units
+# are not merged and paths keep readable names.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+
+# ============================================================================
+# Timing corners
+# ============================================================================
+
+# Repair sees SS and FF at once; the register files have one typical view
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# 20 ps of hold margin at the ports in the lane's own run. Before the tree,
+# repair stops at the worst 5 % of failing endpoints, which keeps the
+# floorplan and placement steps to minutes.
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 20
+export TNS_END_PERCENT     = 5
+export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline at 54 % utilization: 2,992 um2 of cells, taps and register files
+# once the scan flops are in, over a core of 63.7 x 86.9 um, as tall as the
+# lanes.
+export DIE_AREA  = 0 0 65.88 89.1
+export CORE_AREA = 1.08 1.08 64.8 88.02
+
+export MAX_ROUTING_LAYER = M5
+export MIN_ROUTING_LAYER = M2
+
+# Macros: the bitmap and context register files flush with the west edge,
+# turned so that their pins face the classify logic
+export MACRO_PLACEMENT_TCL = $(FLOW_COMMON)/macro_place.tcl
+export MACRO_EDGE          = west
+export MACRO_HALO          = 2.0
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
+
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export PDN_TCL            = $(FLOW_COMMON)/pdn.tcl
+
+# ============================================================================
+# Pins and scan
+# ============================================================================
+
+# Headers from the ingress and the message queue on the west edge, above
+# the register files; result headers and acks on the east edge; APB
+# configuration and commands on the north edge, which faces the APB block.
+# The decision to the four lanes leaves from the middle of the north edge,
+# the same hop to the lanes on either side.
+export PINS_WEST                = in_valid in_kind[*] in_malformed in_slot[*] in_beat[*] in_child[*] \
+                                  in_seq[*] in_epoch[*] pb_* nores hold_open msg_*
+export PINS_EAST                = res_take hdr_valid hdr_data[*] hold_complete ack_valid ack_data[*]
+export PINS_NORTH_CONFIG        = cfg_*
+export PINS_NORTH_CONFIG_SPAN   = 0.02 0.38
+export PINS_NORTH_COMMAND       = cmd_*
+export PINS_NORTH_COMMAND_SPAN  = 0.62 0.98
+export PINS_NORTH_MIDDLE        = dec_accum dec_first dec_emit clk rst_n scan_en scan_in[*] scan_out[*]
+export PINS_NORTH_MIDDLE_SPAN   = 0.40 0.60
+export PRE_IO_PLACEMENT_TCL = $(FLOW_COMMON)/pins.tcl
+
+export SCAN_CHAINS                  = 4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/repair_place.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The register files come off the macro tree before CTS and are hung on the
+# register tree after it, and the SDC is read again once the tree is built.
+export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_macro_clocks.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC            = $(SDC_FILE)
