@@ -228,6 +228,13 @@ class Case:
         self.command(SEND, note, flags=flags, tag=tag, gate=gate, hdr=header, data=data)
         return outcome
 
+    def send_unmodelled(self, slot, beat, child, data, seq=None, gate=0):
+        """Queue a beat whose outcome hangs on where a register write lands."""
+        seq = self.engine.slots[slot].seq if seq is None else seq
+        header = m.ctb_header(slot, beat, child, seq, self.engine.config.epoch)
+        note = f"s{slot} b{beat} c{child} q{seq} racing"
+        self.command(SEND, note, gate=gate, hdr=header, data=data)
+
     def ack(self, slot, seq=None, epoch=None, reserved=0, gate=None, measure=False):
         engine = self.engine
         seq = engine.slots[slot].seq if seq is None else seq
@@ -512,6 +519,64 @@ def run_reuse():
         case.use(slot, [4, 5], data)
     case.sync()
 
+    # Each ack is gated on the handshake of the beat before it, so it is transferred in
+    # the cycle after that beat. The beats of the next use go out before their credit.
+    case.mark("release with an old beat of the row in flight, next use one and two cycles behind")
+    case.configure(child_mask=0x00000003)
+    row = 1
+    sent = {}
+
+    def kept(slot, beat, child):
+        sent[(slot, beat, child)] = data(slot, beat, child)
+        return sent[(slot, beat, child)]
+
+    plans = {
+        24: ["old c0 ack", "new c1", "new c0"],
+        25: ["old c0 ack", "gap", "new c1", "new c0"],
+        26: ["old c0", "other ack", "new c1", "new c0"],
+        27: ["old c1", "old c0 ack", "new c1", "new c0"],
+        28: ["old c0 ack", "stale c1", "new c1", "new c0"],
+    }
+    for slot in plans:
+        case.use(slot, [0, 1], kept, ack=False)
+    case.sync()
+    for slot, plan in plans.items():
+        old_seq = case.engine.slots[slot].seq
+        for step in plan:
+            kind, *rest = step.split()
+            tag = case.new_tag() if rest and rest[-1] == "ack" else 0
+            child = int(rest[0][1:]) if rest and rest[0].startswith("c") else 0
+            if kind == "old":
+                case.send(slot, row, child, sent[(slot, row, child)], gate=0, tag=tag)
+            elif kind == "other":
+                case.send(slot ^ 1, row, 9, data(slot ^ 1, row, 9), gate=0, tag=tag)
+            elif kind == "stale":
+                case.send(slot, row, child, sent[(slot, row, child)], seq=old_seq, gate=0)
+            elif kind == "gap":
+                case.idle(1)
+            else:
+                case.send(slot, row, child, data(slot, row, child), gate=0)
+            if tag:
+                case.ack(slot, gate=tag)
+        for beat in range(m.BEATS):
+            if beat != row:
+                for child in (0, 1):
+                    case.send(slot, beat, child, data(slot, beat, child))
+        case.ack(slot)
+        case.sync(limit=3000)
+
+    # A slot is COMPLETE when its last row completes, whichever row that is.
+    case.mark("rows of every slot completing in every order")
+    case.configure(child_mask=0x00000001)
+    for turn in range(m.BEATS):
+        for slot in range(m.SLOTS):
+            last = (slot + turn) % m.BEATS
+            for step in range(1, m.BEATS + 1):
+                beat = (last + step) % m.BEATS
+                case.send(slot, beat, 0, data(slot, beat, 0))
+            case.ack(slot)
+    case.sync()
+
     case.read_states()
     case.read_counters(("accepted", "duplicate", "stale", "stray", "results", "acks",
                         "bad_acks", "credits"))
@@ -568,6 +633,19 @@ def run_backpressure():
         case.ack(slot)
     case.sync(limit=40000)
 
+    case.mark("every slot OPEN while results fill every queue")
+    case.configure(child_mask=0x00000003)
+    case.res_ready(1, 0, note="res_ready low until further notice")
+    for child in (0, 1):
+        for slot in range(m.SLOTS):
+            for beat in range(m.BEATS):
+                case.send(slot, beat, child, data(slot, beat, child))
+    case.wait(4000)
+    case.res_ready(0, note="res_ready high after four TIMEOUTs")
+    for slot in range(m.SLOTS):
+        case.ack(slot)
+    case.sync(limit=40000)
+
     case.mark("cmsg_ready low for single cycles, then for four TIMEOUTs")
     case.configure(timeout=400, child_mask=0x00000003)
     case.sync()
@@ -582,6 +660,27 @@ def run_backpressure():
     traffic(48, (0, 1))
     case.sync(limit=40000)
     case.cmsg_ready(0)
+
+    # FREE slots expire meanwhile, so credits fill their queue and go out first. The
+    # missing children leave one to four in each group of four, lowest first.
+    case.mark("resend requests wait behind credits while cmsg_ready is low")
+    case.configure(timeout=400, child_mask=0xFFFFFFFF)
+    case.sync()
+    missing = {c: (5 * c) % 15 + 1 for c in range(m.CHILDREN) if c % 4 >= c // 4 % 4}
+    case.cmsg_ready(600, flags=ONCE, note="cmsg_ready low 600 cycles")
+    for beat in range(m.BEATS):
+        for child in range(m.CHILDREN):
+            if not missing.get(child, 0) >> beat & 1:
+                case.send(20, beat, child, data(20, beat, child))
+    case.timeout()
+    for child, beats in missing.items():
+        gate = case.resend_tag[(20, child)]
+        for beat in range(m.BEATS):
+            if beats >> beat & 1:
+                case.send(20, beat, child, data(20, beat, child), gate=gate)
+                gate = 0
+    case.ack(20)
+    case.sync(limit=6000)
 
     case.mark("no slot failed, nothing replayed")
     case.configure(timeout=0)
@@ -690,6 +789,20 @@ def run_loss():
     case.sync()
     case.send(11, 3, 1, data(11, 3, 1), seq=0)
     case.sync()
+
+    case.mark("every slot loses its results and replays them once")
+    case.configure(child_mask=0x00000001)
+    for slot in range(m.SLOTS):
+        case.use(slot, [0], data, ack=False)
+    case.timeout()
+    for slot in range(m.SLOTS):
+        case.ack(slot)
+    case.sync()
+
+    case.mark("every slot's credit lost, each repeated at its FREE expiry")
+    for slot in range(m.SLOTS):
+        case.expect_credit_again(slot)
+    case.sync(SYNC_MESSAGES)
 
     case.mark("counters")
     case.configure(timeout=0)
@@ -882,9 +995,60 @@ def run_replay_limit():
     case.use(5, [0, 1], data)
     case.sync()
 
+    # The clear lands inside a stream of the failed sequence's beats of row 0, which
+    # are STALE before it. The first two after it open the row and the rest are
+    # DUPLICATE, so the model is given those two alone and the counters are not read.
+    # The clear's credit is still waiting when the slot opens, so it may not be sent.
+    case.mark("FAILED slots cleared with beats of a row in flight and right behind")
+    case.configure(timeout=300, replay_limit=1, child_mask=0x00000007)
+    kept = {}
+    for slot in (12, 13, 14):
+        for beat in range(m.BEATS):
+            for child in (0, 1):
+                kept[(slot, beat, child)] = data(slot, beat, child)
+                case.send(slot, beat, child, kept[(slot, beat, child)])
+    case.timeout()
+    case.apb_poll(m.REG_FAILED, case.engine.failed_mask(), note="slots 12 to 14 FAILED")
     case.configure(timeout=0)
-    case.sync()
+
+    for slots, rounds in (((12,), 120), ((13, 14), 60)):
+        mask = sum(1 << slot for slot in slots)
+        case.engine.apb_write(m.REG_FAILED, mask)
+        case.lines += case._expectations(OPTIONAL)
+        for _ in range(rounds):
+            for child in (0, 1):
+                for slot in slots:
+                    case.send_unmodelled(slot, 0, child, kept[(slot, 0, child)])
+        cleared = case.apb_write(m.REG_FAILED, mask, model=False,
+                                 note=f"FAILED clear {mask:#010x} inside the stream")
+        for slot in slots:
+            for child in (0, 1):
+                header = m.ctb_header(slot, 0, child, case.engine.slots[slot].seq,
+                                      case.engine.config.epoch)
+                case.engine.contribute(header, kept[(slot, 0, child)])
+        for slot in slots:
+            case.send(slot, 0, 2, data(slot, 0, 2), gate=cleared)
+            for beat in range(1, m.BEATS):
+                for child in (0, 1):
+                    case.send(slot, beat, child, kept[(slot, beat, child)])
+                case.send(slot, beat, 2, data(slot, beat, 2))
+            case.ack(slot)
+        case.sync(limit=4000)
+
+    case.mark("every slot FAILED, cleared at once, then sent again")
+    case.configure(timeout=300, child_mask=0x00000003)
+    for slot in range(m.SLOTS):
+        case.send(slot, 0, 0, data(slot, 0, 0))
+    case.timeout()
+    case.apb_poll(m.REG_FAILED, 0xFFFFFFFF, note="all slots FAILED")
     case.read_states()
+    case.configure(timeout=0)
+    case.clear_failed(0xFFFFFFFF)
+    case.sync(SYNC_MESSAGES)
+    case.read_states()
+    for slot in range(m.SLOTS):
+        case.use(slot, [0, 1], data)
+    case.sync()
     case.end()
     return case
 
@@ -958,10 +1122,13 @@ def run_errors():
     case.sync()
     case.ack(7, gate=0)
     case.ack(0, gate=0)
-    case.ack(2, seq=1, gate=0)
-    case.ack(2, epoch=epoch ^ 4, gate=0)
-    for bit in (19, 25, 31):
-        case.ack(2, reserved=1 << (bit - 19), gate=0)
+    # Slot 2 must still be COMPLETE after each bad ack.
+    bad = [{"seq": 1}, {"epoch": epoch ^ 4}]
+    bad += [{"reserved": 1 << (bit - 19)} for bit in range(19, 32)]
+    for fields in bad:
+        case.ack(2, gate=0, **fields)
+        case.sync(SYNC_ACK)
+        case.apb_read(m.REG_STATE_LO, note="slot 2 COMPLETE")
     case.ack(2, gate=0)
     case.ack(2, seq=0, gate=0)
     case.sync()
@@ -1032,6 +1199,33 @@ ARITH_CORNERS = [
     ([0x3F80, 0xBF7F, 0x3C00], 0x3C40),        # near path, then 2^-7
     ([0x4F00, 0x3F80, 0xCF00], 0x0000),        # 2^31 + 1 lost
     ([0x4A80, 0x3F80, 0xCA80], 0x3F80),        # 2^22 + 1 kept
+    # Far-path ties with the sum below the addend by 3 to 17 binades: 2^30 + 2^(30-k)
+    # + 2^6 ties to even, then both big terms are taken off again.
+    ([0x4D00, 0x4280, 0x4E80, 0xCE80, 0xCD00], 0x0000),
+    ([0x4C80, 0x4280, 0x4E80, 0xCE80, 0xCC80], 0x0000),
+    ([0x4A00, 0x4280, 0x4E80, 0xCE80, 0xCA00], 0x0000),
+    ([0x4680, 0x4280, 0x4E80, 0xCE80, 0xC680], 0x0000),
+    ([0x4600, 0x4280, 0x4E80, 0xCE80, 0xC600], 0x0000),
+    # the same with 2^2 below the tie, which rounds up
+    ([0x4C00, 0x4280, 0x4080, 0x4E80, 0xCE80, 0xCC00], 0x4300),
+    ([0x4880, 0x4280, 0x4080, 0x4E80, 0xCE80, 0xC880], 0x4300),
+    ([0x4600, 0x4280, 0x4080, 0x4E80, 0xCE80, 0xC600], 0x4300),
+    ([0x4E80, 0x4601, 0xCE80, 0xC600], 0x0000),  # addend 17 binades below, tie
+    ([0x4B00, 0x4AFF, 0x46FF, 0x42F8, 0x4301, 0xCB80], 0x42F8),  # carry out, then a tie
+    # 2^30 taken from 2^27 (1 + p 2^-23): the leading one moves down and the low bits
+    # p = 1 to 7 of the sum decide the rounding
+    ([0x4D00, 0x4180, 0xCE80, 0x4E80, 0xCD00], 0x0000),
+    ([0x4D00, 0x4200, 0xCE80, 0x4E80, 0xCD00], 0x0000),
+    ([0x4D00, 0x4240, 0xCE80, 0x4E80, 0xCD00], 0x4280),
+    ([0x4D00, 0x4280, 0xCE80, 0x4E80, 0xCD00], 0x4280),
+    ([0x4D00, 0x42A0, 0xCE80, 0x4E80, 0xCD00], 0x4280),
+    ([0x4D00, 0x42C0, 0xCE80, 0x4E80, 0xCD00], 0x4300),
+    ([0x4D00, 0x42E0, 0xCE80, 0x4E80, 0xCD00], 0x4300),
+    # 2^22 (1 + 2^-16 ...) below 2^30 - 2^22: the addition carries out, then a tie to
+    # even, a tie to odd and a sum just above the tie
+    ([0x4A80, 0x4280, 0x4E7F, 0xCE80], 0x0000),
+    ([0x4A80, 0x4300, 0x4280, 0x4E7F, 0xCE80], 0x4380),
+    ([0x4A80, 0x4280, 0x3F00, 0x4E7F, 0xCE80], 0x4300),
 ]
 
 
@@ -1080,8 +1274,52 @@ def run_arith():
             case.send(slot, beat, 8, m.pack_elements(values))
         case.ack(slot)
     case.sync()
+
+    # Four values are summed with rounding, and the last two children take off the
+    # leading 16 bits of that FP32 sum again. Both steps are exact, so the BF16 result
+    # holds the sum's low eight bits and shows any rounding error of the first four.
+    case.mark("FP32 rounding made visible: four terms, then the leading bits taken off")
+    case.configure(child_mask=0x0000003F)
+    for slot in range(16):
+        for beat in range(m.BEATS):
+            rows = [exposed_row(rng) for _ in range(m.ELEMENTS)]
+            for child in range(6):
+                case.send(slot, beat, child, m.pack_elements([row[child] for row in rows]))
+        case.ack(slot)
+    case.sync()
     case.end()
     return case
+
+
+def rounding_bf16(rng, exponent):
+    """A BF16 value whose fraction is often all zeros or all ones, where carries and
+    borrows run through."""
+    roll = rng.random()
+    if roll < 0.25:
+        fraction = 0
+    elif roll < 0.5:
+        fraction = 0x7F
+    else:
+        fraction = rng.getrandbits(7)
+    return rng.getrandbits(1) << 15 | exponent << 7 | fraction
+
+
+def exposed_row(rng):
+    base = rng.randint(110, 150)
+    terms = [rounding_bf16(rng, base)]
+    for _ in range(3):
+        terms.append(rounding_bf16(rng, base - rng.choice([-3, -2, -1, 0, 1, 2, 3, 8, 15, 16,
+                                                           17, 18, 19, 20, 22, 24, 26])))
+    total = 0
+    for term in terms:
+        total = m.fp32_add(total, m.bf16_to_fp32(term))
+    # Taking off the leading bits of a normal sum is exact, because each subtrahend
+    # has the sum's sign and exponent.
+    for _ in range(2):
+        leading = total >> 16
+        terms.append(leading ^ 0x8000)
+        total = m.fp32_add(total, m.bf16_to_fp32(leading ^ 0x8000))
+    return terms
 
 
 RUNS = {

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import pathlib
+import random
 
 import numpy as np
 import pytest
@@ -470,6 +471,39 @@ def test_software_clear_keeps_the_failed_sequence():
     assert [r.data for r in e.results] == [beat(0x4080)] * 4
 
 
+def test_cleared_slot_takes_each_child_once():
+    e = engine(child_mask=0x7, timeout=10, replay_limit=1)
+    epoch = e.config.epoch
+    for child in (0, 1):
+        e.contribute(m.ctb_header(6, 0, child, 0, epoch), beat(0x4000))
+    e.advance(10, hold_free=True)
+    assert e.slots[6].state == m.FAILED
+    assert e.contribute(m.ctb_header(6, 0, 0, 0, epoch), beat(0x4000)) == "stale"
+
+    # The resent beats of the failed row open it again, and their repeats are dropped.
+    assert e.apb_write(m.REG_FAILED, 1 << 6)
+    outcomes = [e.contribute(m.ctb_header(6, 0, child, 0, epoch), beat(0x4000))
+                for child in (1, 0, 1, 0)]
+    assert outcomes == ["accepted", "accepted", "duplicate", "duplicate"]
+    e.contribute(m.ctb_header(6, 0, 2, 0, epoch), beat(0x3F80))
+    assert [r.data for r in e.results] == [beat(0x40A0)]
+
+
+def test_release_then_next_use_of_the_row():
+    e = engine(child_mask=0x3)
+    fill_slot(e, 7, [0, 1], lambda child, b: beat(0x4000))
+    epoch = e.config.epoch
+    e.results.clear()
+
+    # A late repeat of the released use is a duplicate before the ack and stale after it.
+    assert e.contribute(m.ctb_header(7, 1, 0, 0, epoch), beat(0x4000)) == "duplicate"
+    assert e.ack(m.ack_word(7, 0, epoch))
+    assert e.contribute(m.ctb_header(7, 1, 0, 0, epoch), beat(0x4000)) == "stale"
+    assert e.contribute(m.ctb_header(7, 1, 1, 1, epoch), beat(0x3F80)) == "accepted"
+    assert e.contribute(m.ctb_header(7, 1, 0, 1, epoch), beat(0x3F80)) == "accepted"
+    assert [r.data for r in e.results] == [beat(0x4000)]
+
+
 def test_replay_limit_register():
     e = engine()
     assert not e.apb_write(m.REG_REPLAY_LIMIT, 0)
@@ -563,6 +597,21 @@ def test_arith_case_rows_by_hand(values, expected):
         assert m.fp32_to_bf16(sums[0]) == expected
 
 
+def test_exposed_rows_keep_the_low_bits_of_the_sum():
+    rng = random.Random(7)
+    for _ in range(5000):
+        terms = gen_cases.exposed_row(rng)
+        sums = [0]
+        for term in terms:
+            sums.append(m.fp32_add(sums[-1], m.bf16_to_fp32(term)))
+
+        # Both subtractions are exact and leave a value exact in BF16.
+        units = [m._fp32_units(m.fp32_flush(x)) for x in sums]
+        taken = [m._fp32_units(m.bf16_to_fp32(t)) for t in terms[4:]]
+        assert units[6] == units[4] + taken[0] + taken[1]
+        assert sums[6] & 0xFFFF == 0
+
+
 @pytest.fixture(scope="module")
 def generated():
     return gen_cases.generate()
@@ -641,6 +690,12 @@ def corrupt(text, predicate, change):
      lambda l: l.replace("_00000002_", "_00000003_"), "read 0x68"),
     ("reuse", lambda l: "// s7 b3 c0 q1 e1 accepted" in l, lambda l: "// dropped",
      "SYNC limit"),
+    ("reuse", lambda l: "// result s24 b1 q4" in l,
+     lambda l: ("0" if l[0] != "0" else "1") + l[1:], "data differs"),
+    ("replay_limit", lambda l: "// s13 b0 c2 q0 e1 accepted" in l, lambda l: "// dropped",
+     "SYNC limit"),
+    ("replay_limit", lambda l: "// result s12 b0 q0" in l,
+     lambda l: ("0" if l[0] != "0" else "1") + l[1:], "data differs"),
 ])
 def test_runner_fails_on_a_bad_script(generated, name, predicate, change, message):
     text = corrupt(generated[name], predicate, change)

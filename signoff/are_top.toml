@@ -127,3 +127,12 @@ sources.VSS = [["M9",  73.70,  24.09], ["M9", 173.70,  24.09], ["M9", 273.70,  2
                ["M9",  23.70,  74.09], ["M9", 123.70,  74.09], ["M9", 223.70,  74.09], ["M9", 323.70,  74.09],
                ["M9",  73.70, 124.09], ["M9", 173.70, 124.09], ["M9", 273.70, 124.09], ["M9", 373.70, 124.09],
                ["M9",  23.70, 174.09], ["M9", 123.70, 174.09], ["M9", 223.70, 174.09], ["M9", 323.70, 174.09]]
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "are_trk_counters"
+text   = ["if (addr_q[3:0] < 4'(COUNTERS)) begin", "end else if (addr_q == ADDR_FAILED) begin"]
+reason = "the register bridge sends the tracker only the read indices 0 to 2 (STATE_LO, STATE_HI, FAILED) and 16 to 27 (the counters), so the read decode never falls through to its default"

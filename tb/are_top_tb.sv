@@ -58,6 +58,7 @@ module are_top_tb;
   localparam int     APB_HOLD_RESET_MIN  = 8;
   localparam int     RESULT_LATENCY_MAX  = 15;
   localparam int     CREDIT_LATENCY_MAX  = 6;
+  localparam real    INGRESS_GBPS_MIN    = 435.0;
   localparam int     ERRORS_PRINTED      = 50;
   localparam longint COUNTER_SETTLE      = 64;
   localparam longint NEVER               = 64'h0100_0000_0000_0000;
@@ -590,6 +591,18 @@ module are_top_tb;
       fail("cmsg_valid high while the core is in reset");
   endfunction
 
+  // Once the configuration has loaded, ack_ready stays high until the next core reset
+  bit ack_ready_up = 0;
+
+  function automatic void check_ack_ready();
+    if (!rst_n || cycle <= core_rise + RESET_EXIT_CYCLES)
+      return;
+    if (ack_ready)
+      ack_ready_up = 1;
+    else if (ack_ready_up)
+      fail("ack_ready low outside a core reset after the configuration was loaded");
+  endfunction
+
   function automatic void observe_ctb();
     if (!(ctb_valid && ctb_ready))
       return;
@@ -787,6 +800,7 @@ module are_top_tb;
     ctb_idle_left = 0;
     ack_idle_left = 0;
     waive_open_lines();
+    ack_ready_up = 0;
     waive_at = cycle + RESET_ENTRY_CYCLES;
     for (int s = 0; s < 32; s++) begin
       credit_last_valid[s] = 0;
@@ -1166,6 +1180,7 @@ module are_top_tb;
     if (!finished) begin
       if (cycle >= RESET_ENTRY_CYCLES) begin
         check_core_reset();
+        check_ack_ready();
         count_window();
         observe_ctb();
         observe_ack();
@@ -1342,6 +1357,9 @@ module are_top_tb;
               else if (apb_settled && apb_wait > APB_ACCESS_CYCLES)
                 fail($sformatf("APB %s of 0x%03h took %0d access cycles, more than %0d",
                                pwrite ? "write" : "read", paddr, apb_wait, APB_ACCESS_CYCLES));
+              if (pready && (pwrite || pslverr) && prdata != '0)
+                fail($sformatf("prdata %h at the end of an APB %s of 0x%03h with pslverr %0d",
+                               prdata, pwrite ? "write" : "read", paddr, pslverr));
               apb_result_rdata = prdata;
               apb_result_error = pslverr || !pready;
               if (verbose)
@@ -1395,6 +1413,8 @@ module are_top_tb;
         $display("FIGURE ingress_window_start_ns %0.1f", window_start_time);
         $display("FIGURE ingress_window_end_ns %0.1f", window_end_time);
         $display("FIGURE ingress_gbps %0.1f", rate * 512.0 / clk_period_ns);
+        if (rate * 512.0 / clk_period_ns < INGRESS_GBPS_MIN)
+          fail($sformatf("ingress rate %0.1f Gb/s, below %0.1f", rate * 512.0 / clk_period_ns, INGRESS_GBPS_MIN));
       end
     end
     if (result_latency_pairs > 0)
