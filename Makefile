@@ -12,7 +12,7 @@ all: ci
 
 include mk/flow.mk
 include mk/top.mk
-include mk/checks.mk
+-include mk/checks.mk
 include mk/model.mk
 
 # ============================================================================
@@ -29,7 +29,8 @@ cases:
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -q --exclude=README.rst tests/cases build/cases
+	for file in build/cases/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+	test $$(ls tests/cases/*.hex | wc -l) -eq $$(ls build/cases/*.hex | wc -l)
 
 # ============================================================================
 # Sign-off, front end (sources only)

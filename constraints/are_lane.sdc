@@ -93,3 +93,11 @@ set_input_delay {*}$outside -min $input_min $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max $output_max $scan_outputs
 set_output_delay {*}$outside -min $output_min $scan_outputs
+
+if {$mode eq "flow"} {
+    # scan_en switches only for shift, whose 10 ns period leaves about 5 ns
+    # inside the partition. The flow times it on the func clock, so it gets
+    # five periods (5.9 ns, less the input budget) instead of one.
+    set_multicycle_path -setup 5 -from [get_ports scan_en]
+    set_multicycle_path -hold  4 -from [get_ports scan_en]
+}

@@ -109,7 +109,7 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_TOP)/channel_release.tcl
 # Repair buffers on the nets from the north pins down to the lanes' inner
 # edges can land over a lane, where there are no rows. The legalizer may
 # carry them up to 100 um, to the nearest strip or channel.
-export DETAIL_PLACEMENT_ARGS  = -max_displacement {1850 370}
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 100}
 export POST_DETAIL_PLACE_TCL  = $(FLOW_TOP)/place_finish.tcl
 
 # ============================================================================
