@@ -872,33 +872,54 @@ this specification is silent.
 15. Figures from runs
 =====================
 
-The figures below come from runs and are filled in as the runs are made.
+The figures below come from the runs recorded in ``runs/`` (run number in
+the last column). The lane came out at 1.66 times its estimate, mostly in its
+eight FP32 adders, which the throughput target needs, so the outline was
+resized from the partitions' areas at 54% utilization: lane 132.462 x 89.1 um,
+tracker 65.88 x 89.1 um and a die of 394.8 x 198.2 um (1.99:1) in place of the
+first cut of section 11.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 44 18 22 16
 
    * - Figure
      - Plan
      - Measured
+     - Run
    * - lane cells at first synthesis
      - 24,000
-     - to be measured
+     - 39,939
+     - R02
    * - tracker cells at first synthesis
      - 18,000
-     - to be measured
+     - 19,003
+     - R03
    * - top cells at first synthesis
      - 11,000
-     - to be measured
-   * - lane and tracker utilization after placement
+     - 13,141
+     - R04
+   * - lane utilization, floorplan and placed
      - 54%
-     - to be measured
-   * - accumulate loop slack at SS, lane alone
+     - 54.0%, 58.6%
+     - R02
+   * - tracker utilization, floorplan and placed
+     - 54%
+     - 54.0%, 54.5%
+     - R03
+   * - accumulate loop slack at SS, lane placed
      - 0 ps or more
-     - to be measured
+     - +0.1 ps
+     - R02
+   * - die
+     - 338 x 164 um
+     - 394.8 x 198.2 um
+     - R04
    * - power of the sustained workload
      - 27 mW in macros
-     - to be measured
+     - not measured yet
+     -
    * - static IR drop, partition and top
      - 7 mV, 14 mV
-     - to be measured
+     - not measured yet
+     -

@@ -1,0 +1,81 @@
+=========
+Run table
+=========
+
+Every run that decided something is listed below, newest last. Setup and
+hold are worst slack at the SS and FF corners with the flow's own parasitic
+estimate (placement) or after synthesis with ideal clocks and no wires.
+Overflow and DRC are counted from global and detailed routing, which no run
+has reached yet. Area is the synthesized cell area of the level without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 10 12 12 14 9 7 12
+
+   * - Run
+     - Level
+     - Stage
+     - Cells
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R01
+     - are_lane
+     - synthesis, accumulate loop
+     - 26,328
+     - -165.0 / +33.1
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - not recorded
+   * - R02
+     - are_lane
+     - placement
+     - 39,939
+     - +0.1
+     - 0
+     - -3.2 / -27.5
+     - n/a
+     - n/a
+     - 4,674
+   * - R03
+     - are_tracker
+     - placement
+     - 19,003
+     - +9.8
+     - 0
+     - -18.8 / -38.4
+     - n/a
+     - n/a
+     - 2,345
+   * - R04
+     - are_top
+     - placement
+     - 13,141
+     - +78.5
+     - 0
+     - +1.2 / -5.8
+     - n/a
+     - n/a
+     - 2,031
+   * - R05
+     - all levels
+     - RTL sign-off front end
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+R01 compares the lane's accumulate loop after synthesis at an ABC delay
+target of 1176 ps and of 960 ps. R05 is ``signoff run --only
+lock,design,bench,mutants`` (and coverage) on every level. Cell counts are
+those of the first synthesis of each level, before buffering and scan, except
+R01, which is the synthesis of the loop study. The records are in the files
+beside this one, named after their run.

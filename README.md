@@ -9,18 +9,70 @@ for ASAP7 at 850 MHz in two levels: four hardened lane partitions (`are_lane`),
 one hardened tracker partition (`are_tracker`) and the top (`are_top`), with 18
 register-file macros in all.
 
-![placed lane](runs/pictures/are_lane_place.png)
+![placed top level](runs/pictures/are_top_place.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`), the run records in `runs/`.
 
 ## Targets and results
 
-FIGURES_TABLE
+The targets of the specification are listed below with what the runs
+measured so far. Figures come from the RTL and flow of commit aeb0f6a, in the
+runs named (records in `runs/`). Nothing is signed off yet: no level has been
+routed, and `signoff run` has judged only the RTL checks (lock, design, bench,
+coverage, mutants) and the constraints and taps (`--early`).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R05, bench run workload |
+| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R05, bench run latency |
+| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R05, bench run latency |
+| bench, every level | every run passes | 10 of 10 runs pass | R05 |
+| coverage, lines and branches | 90% | top 99.3/99.5%, lane 100/100%, tracker 100/100% | R05 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18; lane 30, 19; tracker 28, 20 | R05 |
+| setup at SS, placed (trial goal) | WNS no worse than -59 ps | lane +0.1 ps, tracker +9.8 ps, top +78.5 ps | R02, R03, R04 |
+| setup and hold at SS and FF, 5% OCV, extracted, flat | no negative slack | not measured (no routed level) | |
+| core insertion delay | at most 595 ps | not measured (no clock tree kept) | |
+| core skew, all levels | at most 100 ps | not measured | |
+| hold buffers | under 10% of cell area | not measured (clock tree trials gave 7.5% lane, 7.8% tracker) | R02, R03 |
+| SLVT share | at most 35% of cells | lane 7.1%, tracker 2.5% (placed) | R02, R03 |
+| static IR drop | 1% partition, 2% top | not measured | |
+| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | 39,939, 19,003, 13,141 | R02, R03, R04 |
+| outline | about 2:1 | 394.8 x 198.2 um (1.99:1) | R04 |
+| DRC, LVS | clean | not run | |
+
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification, interface and integration notes; both review
+tables (plan findings R1 to R12, second-review cases S1 to S5, and the model
+check's finding P1); the two Murphi models (`make model`); the Python
+reference model and case generator; all RTL at full size (four lanes with
+eight adders each, the tracker, the top, 18 macros); the top testbench with
+ten runs; constraints, signoff configurations and the flow of every level
+through placement; and the CI check of the floorplan and scan targets.
+
+Open:
+
+* Clock tree, routing, GDS and the full `signoff run` at every level, flat
+  timing, the clock report, IR drop, power, DRC and LVS. No level is signed
+  off. The project's own scripts for flat timing, clocks, cell shares, scan
+  shift and the four-state reset simulation are being brought up and are not
+  part of `make ci` yet.
+* CI takes about 30 minutes from an empty `build/`, most of it the lane's
+  placement, against an aim of 20.
+* The lane is 1.66 times its cell estimate and the die 394.8 x 198.2 um
+  instead of the plan's 338 x 164 um. The die outline is not yet a locked
+  goal, which comes at RTL freeze.
+* The accumulate loop of the lane has no setup margin after placement
+  (+0.1 ps), before the clock tree.
+* After `presetn` alone the EPOCH shadow returns to 0, so software must write
+  the configuration again before the next core reset, or a later epoch can
+  repeat the one in use (see the interface specification, section 7).
+* Five mutants survive (listed in `runs/R05-front-end-signoff.rst`) and two
+  APB bridge branches are not covered.
+* `ADDERS` is a parameter but only its default of 8 is built and tested.
+
 
 ## Building and checking
 
@@ -36,13 +88,13 @@ the Debian package `rumur`.
 | `make ci` | the test command of continuous integration (see below) |
 | `make test-model` | reference model tests (pytest) |
 | `make check-cases` | the committed case files equal what `model/gen_cases.py` writes |
-| `make front-LEVEL` | `signoff run signoff/LEVEL.toml --only lock,design,bench` |
+| `make front-LEVEL` | `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants` |
 | `make model` | both Murphi models with rumur (outside CI) |
 | `make flow-are_lane-place` | lane synthesis, floorplan and placement (ORFS, 8 threads) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the own checks |
+| `make top-place` | top synthesis, partition views and top placement |
 
 `make ci` runs the model tests, the case-file check, `signoff run --only
-lock,design,bench` at every level, `signoff run --early` at every level, the
+lock,design,bench,mutants` at every level, `signoff run --early` at every level, the
 lane through global placement and the floorplan check on it, and the floorplan
 check on a bad input, which must fail.
 
