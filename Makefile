@@ -12,7 +12,7 @@ all: ci
 
 include mk/flow.mk
 include mk/top.mk
--include mk/checks.mk
+include mk/checks.mk
 include mk/model.mk
 
 # ============================================================================
@@ -49,5 +49,5 @@ $(addprefix front-,$(LEVELS)): front-%:
 
 # The front-end checks of the three levels run beside the lane's placement.
 ci:
-	$(MAKE) test-model check-cases
+	$(MAKE) test-model check-cases check-reset-x check-reset-x-fails
 	$(MAKE) -j 4 --output-sync=target front-are_lane front-are_tracker front-are_top flow-ci top-early
