@@ -265,12 +265,12 @@ The configuration registers are read from the values that the top holds for
 2. Partition port budgets
 =========================
 
-The first budgets give the outside 60% of the period on each partition input
-and output, which leaves at most 470 ps inside. Because each port meets a flop
-right behind it, the inside needs only the wire to that flop with its setup,
-or the flop's clock-to-output with the wire to the pin. The outside takes the
-top's repeaters and the register in the other level. The budgets are counted
-from the mean clock arrival at the partition's registers, and are given below.
+The budgets give the outside 60% of the func period on each partition input
+and output, which leaves 470 ps inside. Because each port meets a flop right
+behind it, the inside needs only the wire to that flop with its setup, or the
+flop's clock-to-output with the wire to the pin. The outside takes the top's
+repeaters and the register in the other level. The delays are counted from
+the mean clock arrival at the partition's registers, and are given below.
 
 .. list-table::
    :header-rows: 1
@@ -283,21 +283,28 @@ from the mean clock arrival at the partition's registers, and are given below.
      - Output delay, min
    * - ``func``
      - 706 ps
-     - -20 ps
+     - 0 ps
      - 706 ps
-     - -20 ps
+     - -30 ps
    * - ``shift``
-     - 6.0 ns
-     - -20 ps
-     - 6.0 ns
-     - -20 ps
+     - 5.0 ns
+     - 0 ps
+     - 5.0 ns
+     - -30 ps
 
-The budgets hold for all ports of both partitions except ``clk``. The min
-delays of -20 ps keep a hold margin of 20 ps at the ports in the partition's
-own run, against data that changes right at the mean clock arrival. The
-lane's ``in_addr`` and the tracker's ``in_slot`` and ``in_beat`` drive macro
-address pins, which need 50 ps of hold, and that check is part of the
-partition's own run.
+The budgets hold for all ports of both partitions except ``clk``, and shift
+gives half of its 10 ns period to each side. The min delays stand for hold
+against the top's registers. A top register launches no earlier than the
+partition's mean clock arrival, because its clock-to-output covers the 30 ps
+of skew between levels, and a top register may capture up to 30 ps after
+that arrival. The partition's own run repairs hold with a margin of 20 ps on
+top of these. The lane's ``in_addr`` and the tracker's ``in_slot`` and
+``in_beat`` drive macro address pins, which need 50 ps of hold, and that
+check is part of the partition's own run.
+
+The implementation flow times the func clock with ``scan_en`` left free, so
+that shift paths get hold repair too. ``scan_en`` switches only for shift, so
+it is given five func periods for setup (a multicycle of 5, with 4 for hold).
 
 The flat run over both levels times the real arrivals. A hold miss at a
 partition port found there is fixed with delay cells in the top's strips and
@@ -313,13 +320,16 @@ sign-off's port-skew check requires.
 ----------------------------
 
 Bus ranges in these tables are written low bit first, in the order in which
-the pins are placed. The west and east edges carry 596 pins each at a pitch of 0.275 um,
-alternating between M4 and M6. Each edge has a data group for the north row of
-lanes, a middle group facing the channel between the rows, and a data group
-for the south row. The data pins of the two lanes of a row are interleaved,
-so that bit ``i`` of both lanes enters at the height of the lanes'
-``in_data[i]`` or ``res_data[i]`` pin. The west edge is ordered as below,
-from north to south.
+the pins are placed. The west and east edges carry 596 pins each, spread
+evenly over the 198.18 um edge at a pitch of 0.333 um and alternating between
+M4 and M6. Each edge has a data group for the north row of lanes, a middle
+group facing the channel between the rows, and a data group for the south
+row. The data pins of the two lanes of a row are interleaved in bit order,
+bit ``i`` of one lane next to bit ``i`` of the other. The lanes' own data pins
+are ordered by connectivity (section 3.3), so a top data pin lies level with
+its lane's row but not with that lane's pin of the same bit, and the
+registers of the strips take up the difference. The west edge is ordered as
+below, from north to south.
 
 .. list-table::
    :header-rows: 1
@@ -329,15 +339,15 @@ from north to south.
      - y (um)
      - Pins, north to south
    * - north data
-     - 164 to 93.6
+     - 198.2 to 113.1
      - for ``i`` from 127 down to 0, ``ctb_data[i]`` then
        ``ctb_data[128+i]`` (``u_lane0``, ``u_lane1``)
    * - middle
-     - 93.6 to 70.4
+     - 113.1 to 85.1
      - ``ctb_valid``, ``ctb_ready``, ``ctb_hdr[0]`` to ``ctb_hdr[47]``,
        ``cmsg_valid``, ``cmsg_ready``, ``cmsg_data[0]`` to ``cmsg_data[31]``
    * - south data
-     - 70.4 to 0
+     - 85.1 to 0
      - for ``i`` from 0 up to 127, ``ctb_data[256+i]`` then
        ``ctb_data[384+i]`` (``u_lane2``, ``u_lane3``)
 
@@ -351,15 +361,15 @@ The east edge follows the same pattern, as below.
      - y (um)
      - Pins, north to south
    * - north data
-     - 164 to 93.6
+     - 198.2 to 113.1
      - for ``i`` from 127 down to 0, ``res_data[i]`` then
        ``res_data[128+i]``
    * - middle
-     - 93.6 to 70.4
+     - 113.1 to 85.1
      - ``res_valid``, ``res_ready``, ``res_hdr[0]`` to ``res_hdr[47]``,
        ``ack_valid``, ``ack_ready``, ``ack_data[0]`` to ``ack_data[31]``
    * - south data
-     - 70.4 to 0
+     - 85.1 to 0
      - for ``i`` from 0 up to 127, ``res_data[256+i]`` then
        ``res_data[384+i]``
 
@@ -368,7 +378,8 @@ The east edge follows the same pattern, as below.
 
 The north edge carries 136 pins on M5 and M7. Each lane's scan pins stand
 above its column, and the other pins above the tracker column with ``clk`` at
-the middle of the edge (x = 169 um). The order from west to east is given
+the middle of the edge (x = 197.4 um). Each group is spread evenly over its
+stretch of the edge. The order from west to east is given
 below. The south edge has no pins.
 
 .. list-table::
@@ -379,89 +390,98 @@ below. The south edge has no pins.
      - x (um)
      - Pins, west to east
    * - west lanes
-     - 20 to 124
+     - 20.0 to 152.5
      - ``scan_in[0:3]``, ``scan_out[0:3]``, ``scan_in[8:11]``,
        ``scan_out[8:11]``
    * - middle, west of ``clk``
-     - 136 to 169
+     - 164.5 to 196.9
      - ``scan_in[16:23]``, ``scan_out[16:23]``, ``psel``, ``penable``,
        ``pwrite``, ``paddr[0:11]``, ``pwdata[0:31]``
    * - middle
-     - 169
+     - 197.4
      - ``clk``
    * - middle, east of ``clk``
-     - 169 to 202
+     - 197.9 to 230.4
      - ``pclk``, ``presetn``, ``rst_n``, ``scan_en``, ``prdata[0:31]``,
        ``pready``, ``pslverr``, ``scan_in[24]``, ``scan_out[24]``
    * - east lanes
-     - 214 to 318
+     - 242.4 to 374.8
      - ``scan_in[4:7]``, ``scan_out[4:7]``, ``scan_in[12:15]``,
        ``scan_out[12:15]``
 
 3.3 are_lane
 ------------
 
-The lane's pins are given below in the lane's frame (R0), with its outer edge,
-which holds the macros, to the south and its inner edge to the north. In the
-north row (MX) the same order appears mirrored. The south edge has no pins.
+The partition flows give each port an edge and, where needed, a stretch of it,
+and the pin placer orders the pins within that stretch by connectivity, not
+by bit order. The lane's pins are given below in the lane's frame (R0), with
+its outer edge, which holds the macros, to the south and its inner edge to
+the north. In the north row (MX) the same placement appears mirrored. The
+south edge has no pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 14 14 30 42
 
    * - Edge
-     - Layer, pitch
+     - Layer
+     - Stretch allowed, as placed
      - Pins
    * - west
-     - M4, 0.5 um
-     - from y = 70 down to 2.5, ``in_valid``, ``in_addr[0:6]``,
-       ``in_data[0]`` to ``in_data[127]``
+     - M4
+     - whole edge, y 19.8 to 84.2
+     - ``in_valid``, ``in_addr``, ``in_data`` (136 pins)
    * - east
-     - M4, 0.5 um
-     - from y = 70 down to 6, ``res_valid``, ``res_data[0]`` to
-       ``res_data[127]``
+     - M4
+     - whole edge, y 36.8 to 63.9
+     - ``res_valid``, ``res_data`` (129 pins)
    * - north
-     - M5, 1 um
-     - centred on x = 52, west to east, ``scan_in[0:3]``, ``scan_en``,
-       ``rst_n``, ``clk``, ``dec_accum``, ``dec_first``, ``dec_emit``,
-       ``res_take``, ``scan_out[0:3]``
+     - M5
+     - 0.40 to 0.60 of the edge (x 53.0 to 79.5), x 53.0 to 79.4
+     - ``dec_accum``, ``dec_first``, ``dec_emit``, ``res_take``, ``clk``,
+       ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (15 pins)
 
 3.4 are_tracker
 ---------------
 
-The tracker's pins are given below in the tracker's frame (R0). Its west pins lie in
-the 21.6 um between its two macros, level with the channel between the lane
-rows. The south edge has no pins.
+The tracker's pins are given below in the tracker's frame (R0). Its west pins
+lie on the edge above its two macros, level with the channel between the lane
+rows once the tracker is placed. The decision to the lanes leaves from the
+middle of the north edge, the same hop to the lanes on either side. The south
+edge has no pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 14 10 30 46
 
    * - Edge
-     - Layer, pitch
+     - Layer
+     - Stretch allowed, as placed
      - Pins
    * - west
-     - M4, 0.24 um
-     - centred on y = 44.4, north to south, ``msg_valid``, ``msg_data[0:31]``,
-       ``msg_credit_free``, ``msg_resend_free``, ``pb_valid``,
-       ``pb_kind[0:1]``, ``pb_slot[0:4]``, ``pb_done``, ``hold_open``,
-       ``nores``, ``in_valid``, ``in_kind[0:1]``, ``in_malformed``,
-       ``in_slot[0:4]``, ``in_beat[0:1]``, ``in_child[0:4]``,
-       ``in_seq[0:9]``, ``in_epoch[0:3]``, ``dec_accum``, ``dec_first``,
-       ``dec_emit`` (79 pins)
+     - M4
+     - y 57.7 to 89.1 (above the context macro), y 57.7 to 64.9
+     - ``in_valid``, ``in_kind``, ``in_malformed``, ``in_slot``, ``in_beat``,
+       ``in_child``, ``in_seq``, ``in_epoch``, ``pb_*``, ``nores``,
+       ``hold_open``, ``msg_*`` (76 pins)
    * - east
-     - M4, 0.5 um
-     - centred on y = 44.4, north to south, ``ack_valid``, ``ack_data[0:31]``,
-       ``hold_complete``, ``res_take``, ``hdr_valid``, ``hdr_data[0:47]``
-       (84 pins)
-   * - north
-     - M5, 0.4 um
-     - west to east, ``cfg_valid``, ``cfg_child_mask[0:31]``,
-       ``cfg_timeout[0:23]``, ``cfg_replay_limit[0:2]``, ``cfg_epoch[0:3]``,
-       ``scan_in[0:3]``, ``scan_en``, ``rst_n``, ``clk`` (at x = 33),
-       ``scan_out[0:3]``, ``cmd_valid``, ``cmd_kind[0:1]``,
-       ``cmd_addr[0:4]``, ``cmd_mask[0:31]``, ``cmd_done``,
-       ``cmd_rdata[0:31]`` (148 pins)
+     - M4
+     - whole edge, y 1.5 to 82.4
+     - ``res_take``, ``hdr_valid``, ``hdr_data``, ``hold_complete``,
+       ``ack_valid``, ``ack_data`` (84 pins)
+   * - north, west part
+     - M5
+     - 0.02 to 0.38 of the edge (x 1.3 to 25.0), x 10.0 to 25.0
+     - ``cfg_*`` (64 pins)
+   * - north, middle
+     - M5
+     - 0.40 to 0.60 of the edge (x 26.4 to 39.5), x 26.4 to 39.5
+     - ``dec_accum``, ``dec_first``, ``dec_emit``, ``clk``, ``rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out`` (14 pins)
+   * - north, east part
+     - M5
+     - 0.62 to 0.98 of the edge (x 40.8 to 64.6), x 40.9 to 47.8
+     - ``cmd_*`` (73 pins)
 
 
 4. Clock latencies
@@ -510,61 +530,31 @@ handshakes, and has no latency target.
 
 The IR run of the top needs feed points from the chip. Until the chip's map
 is known, the engine assumes VDD and VSS bumps in a checkerboard of 50 um
-pitch over the die, centred on it. In die coordinates (um), bump ``(i, j)``
-lies at x = 19 + 50i and y = 7 + 50j, for ``i`` from 0 to 6 and ``j`` from 0
-to 3. It is VDD when ``i + j`` is even and VSS when it is odd, which gives 14
-of each as below.
+pitch, centred on the die. The grid script derives the map from the outline
+and prints the feed points that the sign-off configuration lists. The rule
+is given below for a die of width ``W`` and height ``H``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
+   :widths: 30 70
 
-   * - y \\ x
-     - 19
-     - 69
-     - 119
-     - 169
-     - 219
-     - 269
-     - 319
-   * - 157
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-   * - 107
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-   * - 57
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-   * - 7
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
+   * - Item
+     - Rule, and value for the 394.794 x 198.18 um die
+   * - columns, rows
+     - floor(W / 50) + 1 and floor(H / 50) + 1, which gives 8 x 4 bumps
+   * - bump ``(i, j)``
+     - x = (W - 50 (columns - 1)) / 2 + 50i, y = (H - 50 (rows - 1)) / 2 +
+       50j, which gives x = 22.40 + 50i and y = 24.09 + 50j
+   * - net
+     - VDD when ``i + j`` is even and VSS when it is odd, 16 of each
+   * - feed point
+     - on M9 at the bump's y, on the VDD strap 1.3 um west of the bump or the
+       VSS strap 1.3 um east of it
 
-Each bump feeds the M9 strap of its net nearest to it, at the bump's y.
-The top's M9 mesh therefore places a VDD strap and a VSS strap within 2 um of
-each bump column. A partition's IR run is fed at its M5 supply pins, as
-the sign-off does for a hardened block, and its drop adds to the top's drop
-at those pins.
+The top's M9 mesh has a VDD and a VSS strap of 1.6 um, 1 um apart, at every
+bump column and midway between columns, so each bump has a strap of its net
+beside it. A partition's IR run is fed at its M5 supply pins, as the sign-off
+does for a hardened block, and its drop adds to the top's drop at those pins.
 
 
 6. Hand-off views

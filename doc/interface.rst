@@ -742,9 +742,11 @@ The port follows APB3 with wait states. An access to a defined register of the
 core goes through a four-phase handshake into the core domain, and ``pready``
 rises when the core has acknowledged it. Outside a core reset and the loading
 that follows it, such an access completes within 16 ``pclk`` cycles of its
-first access cycle. Accesses to undefined offsets and writes to read-only
-registers complete in their first access cycle. A refused ``REPLAY_LIMIT``
-write completes in its first access cycle with ``pslverr``.
+first access cycle, typically in about 7. Accesses that do not reach the core
+complete in their first access cycle. These are accesses to undefined
+offsets, writes to read-only registers, reads of ``CTRL`` and writes to
+``CTRL`` with ``COUNTER_CLEAR`` at 0. A refused ``REPLAY_LIMIT`` write
+completes in its first access cycle with ``pslverr``.
 
 ``CHILD_MASK``, ``TIMEOUT``, ``REPLAY_LIMIT`` and ``EPOCH`` form the
 configuration. The APB side keeps a copy of each. A configuration write updates
@@ -781,8 +783,8 @@ and the rewrite can be made with traffic running, using the values read back.
 ``EPOCH`` in particular must be restored, or the epoch after the next core
 reset can repeat the one in use.
 
-While ``presetn`` is low, ``pready``, ``pslverr`` and ``prdata`` are 0 and no
-access is taken. A write or command whose handshake was under way when
+From the third rising edge of ``pclk`` after ``presetn`` falls until it
+rises, ``pready``, ``pslverr`` and ``prdata`` are 0 and no access is taken. A write or command whose handshake was under way when
 ``presetn`` fell takes effect in the core completely or not at all. The first
 access after ``presetn`` waits until the core has finished that handshake.
 

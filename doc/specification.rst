@@ -727,12 +727,11 @@ the north row, and in both rows the macros lie along the die's north or south
 edge.
 
 The tracker's two macros stand on its west edge, toward the classification
-logic, in MY so that their pins face east. The bitmap macro takes the south
-end of the edge (y 0 to 33.6 in the tracker's frame) and the context macro the
-north end (y 55.2 to 72). The 21.6 um between them carries the tracker's west
-pins and lies level with the channel between the lane rows. A placement
-keep-out of 1.08 um (four rows) surrounds each macro on the sides that face
-standard cells.
+logic, in MY so that their pins face east. They are stacked from the south
+corner, the bitmap macro first. The tracker's west pins lie on the edge above
+them, and the tracker is placed so that these pins are level with the channel
+between the lane rows. A placement keep-out of 1.08 um (four rows) surrounds
+each macro on the sides that face standard cells.
 
 11.3 Pins and layers
 --------------------
@@ -743,13 +742,90 @@ repeaters stand only in the strips, the channels and the top regions. The
 longest hops, from the ingress strip to the east lanes and from the west lanes
 to the egress strip, are about 200 um, inside one cycle.
 
-The west and east edges carry 596 pins each, which over 164 um is a pitch of
-0.275 um. The pins alternate between M4 and M6, which puts the pins of each layer
+The west and east edges carry 596 pins each, which over the first cut's
+164 um is a pitch of 0.275 um. The pins alternate between M4 and M6, which puts the pins of each layer
 0.55 um apart. The north edge carries 136 pins on M5 and M7. Lane data enters on the
 lane's west edge and results leave on its east edge. The tracker's decision
 and the lanes' queue control sit in the middle of each lane's inner edge, so
 all four lanes see the same hop from the tracker. The orders of all pins are
 given in *kitale-are integration notes*, section 3.
+
+11.4 As built
+-------------
+
+The first synthesis counted 39,939 cells in the lane, 1.66 times its
+estimate, mostly in the eight FP32 adders, and 19,003 in the tracker. The
+partitions were therefore sized again from their synthesized areas at 54%
+utilization, as the flow does. The lane needs 6,117 um² of cells, taps and
+macros, which gives a core of 130.3 x 86.9 um, and the tracker 2,992 um², a
+core of 63.7 x 86.9 um at the same height. With the 1.08 um core margin,
+whole rows and whole sites, the outlines are as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - First cut
+     - As built
+   * - lane
+     - 104 x 72 um
+     - 132.462 x 89.1 um
+   * - tracker
+     - 66 x 72 um
+     - 65.88 x 89.1 um
+   * - die
+     - 338 x 164 um (2.06:1)
+     - 394.8 x 198.2 um (1.99:1)
+
+The die follows from the partitions' abstracts by the arrangement of section
+11.1, with 20 um strips, channels of at most 12 um and the 4 um margins,
+trimmed to whole sites and rows. The channels come out at 11.995 um between
+the columns and 11.98 um between the lane rows. Placement snaps each
+partition to the top's grid, which moves the placed channel edges by up to
+0.03 um. The placed regions are given below, in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Region
+     - x (um)
+     - Contents
+   * - ingress strip
+     - 0 to 20.0
+     - ``are_ingress``, ``are_cmsg``, west pins
+   * - west lane column
+     - 20.0 to 152.5
+     - ``u_lane0`` (y 105.1 to 194.2, MX), ``u_lane2`` (y 4.0 to 93.1, R0)
+   * - channel
+     - 152.5 to 164.5
+     - top repeaters
+   * - tracker column
+     - 164.5 to 230.4
+     - ``u_tracker`` (y 37.8 to 126.9, R0), APB region above it, top region
+       below it
+   * - channel
+     - 230.4 to 242.4
+     - top repeaters
+   * - east lane column
+     - 242.4 to 374.8
+     - ``u_lane1`` (y 105.1 to 194.2, MX), ``u_lane3`` (y 4.0 to 93.1, R0)
+   * - egress strip
+     - 374.8 to 394.8
+     - ``are_egress``, east pins
+
+The tracker is as tall as the lanes and is not centred on the die. It is
+placed so that its west pins, which lie above its macros, are level with the
+middle of the channel between the lane rows (y 99.1). The APB region above it
+is therefore 71.3 um tall and the top region below it 37.8 um.
+
+Each lane's four macros lie from x = 34.5 to 97.9 um in its frame, centred on
+its 132.462 um outer edge, with the 15 um pin channels as in section 11.2. In
+the tracker's frame the bitmap macro lies from y = 1.1 to 34.7 um and the
+context macro from y = 38.9 to 55.7 um, and the west pins use the edge above
+y = 57.7 um. The west and east edges of the die carry their 596 pins at a
+pitch of 0.333 um, so the pins of each layer are 0.665 um apart.
 
 
 12. Clocking
@@ -875,9 +951,7 @@ this specification is silent.
 The figures below come from the runs recorded in ``runs/`` (run number in
 the last column). The lane came out at 1.66 times its estimate, mostly in its
 eight FP32 adders, which the throughput target needs, so the outline was
-resized from the partitions' areas at 54% utilization: lane 132.462 x 89.1 um,
-tracker 65.88 x 89.1 um and a die of 394.8 x 198.2 um (1.99:1) in place of the
-first cut of section 11.
+resized from the partitions' areas at 54% utilization (section 11.4).
 
 .. list-table::
    :header-rows: 1
