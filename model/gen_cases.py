@@ -45,6 +45,7 @@ NOWAIT        = 1 << 7
 ONCE          = 1 << 8
 HOLD_ACCESS   = 1 << 9
 RANDOM        = 1 << 10
+BACK_TO_BACK  = 1 << 11
 
 SYNC_CTB      = 1 << 0
 SYNC_ACK      = 1 << 1
@@ -176,7 +177,10 @@ class Case:
             if not okay:
                 flags |= PSLVERR
         tag = self.new_tag()
-        self.lines += self._expectations()
+        expectations = self._expectations()
+        if flags & BACK_TO_BACK:
+            self._check_back_to_back(expectations, gate)
+        self.lines += expectations
         self.command(APB_WRITE, note, flags=flags, tag=tag, gate=gate, arg0=address, arg1=value)
         return tag
 
@@ -184,7 +188,17 @@ class Case:
         value, okay = self.engine.apb_read(address)
         if not okay:
             flags |= PSLVERR
+        if flags & BACK_TO_BACK:
+            self._check_back_to_back([], 0)
         self.command(APB_READ, note, flags=flags, arg0=address, arg1=value, hdr=mask)
+
+    def _check_back_to_back(self, expectations, gate):
+        # The bench issues such a line together with the write or read before it
+        commands = [line for line in self.lines if not line.startswith("//")]
+        previous = int(commands[-1].split()[0].replace("_", ""), 16) & 0xFF if commands else None
+        if expectations or gate or previous not in (APB_WRITE, APB_READ):
+            raise RuntimeError(f"{self.name}: back-to-back transfer must follow a write or read "
+                               "directly, without a gate or expectations")
 
     def apb_poll(self, address, value, mask=0xFFFFFFFF, reads=0, note=None):
         self.command(APB_POLL, note, arg0=address, arg1=value, hdr=reads << 32 | mask)
@@ -1081,6 +1095,27 @@ def run_errors():
     for address in (0x014, 0x018, 0x01C, 0x02C, 0x030, 0x03C, 0x070, 0x100, 0xFFC):
         case.apb_write(address, 0xFFFFFFFF, note="unmapped")
         case.apb_read(address, note="unmapped")
+
+    case.mark("back-to-back transfers")
+    joined = BACK_TO_BACK
+    case.apb_write(m.REG_CHILD_MASK, 0x0F0F5A5A)
+    case.apb_read(m.REG_CHILD_MASK, flags=joined)
+    case.apb_write(m.REG_REPLAY_LIMIT, 0, flags=joined, note="refused")
+    case.apb_read(0x014, flags=joined, note="unmapped")
+    case.apb_write(m.REG_STATE_LO, 0xFFFFFFFF, flags=joined, note="read-only")
+    case.apb_read(m.REG_REPLAY_LIMIT, flags=joined)
+    case.apb_write(m.REG_TIMEOUT, 0x001234, flags=joined)
+    case.apb_write(m.REG_REPLAY_LIMIT, 9, flags=joined, note="refused")
+    case.apb_read(m.REG_TIMEOUT, flags=joined)
+    case.apb_write(m.REG_CTRL, 0x1, flags=joined)
+    case.apb_read(m.REG_CTRL, flags=joined)
+    case.apb_read(m.REG_STATE_HI, flags=joined)
+    case.apb_write(0x100, 0xFFFFFFFF, flags=joined, note="unmapped")
+    case.apb_read(m.REG_COUNTERS + 4 * m.COUNTER_NAMES.index("accepted"), flags=joined)
+    case.apb_write(m.REG_TIMEOUT, 0, flags=joined)
+    case.apb_write(m.REG_CHILD_MASK, 0xA5A5A5A5, flags=joined)
+    case.apb_read(m.REG_TIMEOUT, flags=joined)
+    case.apb_read(m.REG_CHILD_MASK, flags=joined)
     case.apb_write(m.REG_FAILED, 0xFFFFFFFF, note="nothing FAILED")
     case.read_states()
     case.read_counters()

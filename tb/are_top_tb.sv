@@ -43,6 +43,7 @@ module are_top_tb;
   localparam int F_ONCE         = 8;
   localparam int F_HOLD_ACCESS  = 9;
   localparam int F_RANDOM       = 10;
+  localparam int F_BACK_TO_BACK = 11;
 
   // Limits of the bench
   localparam longint RESET_ENTRY_CYCLES  = 6;
@@ -525,13 +526,19 @@ module are_top_tb;
   // APB requests to the pclk process
   // ==========================================================================
 
+  // Requests are numbered from 1 in the order given
   int          apb_request_count     = 0;
   int          apb_done_count        = 0;
-  logic        apb_request_write     = 1'b0;
-  logic [11:0] apb_request_addr      = '0;
-  logic [31:0] apb_request_wdata     = '0;
+  int          apb_waiting_for       = 0;
+  logic        apb_request_write [int];
+  logic [11:0] apb_request_addr  [int];
+  logic [31:0] apb_request_wdata [int];
+  bit          apb_request_joined[int];
+  logic [31:0] apb_done_rdata    [int];
+  logic        apb_done_error    [int];
   logic [31:0] apb_result_rdata      = '0;
   logic        apb_result_error      = 1'b0;
+  int          line_request[SCRIPT_DEPTH];
 
   int          preset_request_count  = 0;
   int          preset_start_count    = 0;
@@ -540,11 +547,41 @@ module are_top_tb;
   bit          preset_request_hold   = 0;
   bit          first_apb_reset_done  = 0;
 
-  function automatic void request_apb(logic write, logic [31:0] addr, logic [31:0] wdata);
-    apb_request_write = write;
-    apb_request_addr  = addr[11:0];
-    apb_request_wdata = wdata;
-    apb_request_count++;
+  function automatic int request_apb(logic write, logic [31:0] addr, logic [31:0] wdata, bit joined = 0);
+    int n = apb_request_count + 1;
+    apb_request_write[n]  = write;
+    apb_request_addr[n]   = addr[11:0];
+    apb_request_wdata[n]  = wdata;
+    apb_request_joined[n] = joined;
+    apb_request_count     = n;
+    apb_waiting_for       = n;
+    return n;
+  endfunction
+
+  function automatic bit apb_result_ready();
+    if (apb_done_count < apb_waiting_for)
+      return 0;
+    apb_result_rdata = apb_done_rdata[apb_waiting_for];
+    apb_result_error = apb_done_error[apb_waiting_for];
+    return 1;
+  endfunction
+
+  // A write or read starts the back-to-back lines after it as well, so that the
+  // master has them in hand when its own transfer completes.
+  function automatic void request_script_apb(int i);
+    if (line_request[i] != 0) begin
+      apb_waiting_for = line_request[i];
+      return;
+    end
+    if (flag(i, F_BACK_TO_BACK))
+      fail($sformatf("line %0d: back-to-back transfer without a write or read just before it, or with a gate", i));
+    line_request[i] = request_apb(op_of(i) == OP_APB_WRITE, arg0_of(i), op_of(i) == OP_APB_WRITE ? arg1_of(i) : '0);
+    for (int j = i + 1; j < script_lines; j++) begin
+      if (!(op_of(j) inside {OP_APB_WRITE, OP_APB_READ}) || !flag(j, F_BACK_TO_BACK) || gate_of(j) != 0)
+        break;
+      line_request[j] = request_apb(op_of(j) == OP_APB_WRITE, arg0_of(j), op_of(j) == OP_APB_WRITE ? arg1_of(j) : '0, 1);
+    end
+    apb_waiting_for = line_request[i];
   endfunction
 
   // ==========================================================================
@@ -910,19 +947,19 @@ module are_top_tb;
       OP_APB_WRITE: begin
         if (arg0_of(i) == 32'h000 && arg1_of(i)[1])
           counters_comparable = 0;
-        request_apb(1'b1, arg0_of(i), arg1_of(i));
+        request_script_apb(i);
         waiting = WAIT_APB;
         return 0;
       end
       OP_APB_READ: begin
-        request_apb(1'b0, arg0_of(i), '0);
+        request_script_apb(i);
         waiting = WAIT_APB;
         return 0;
       end
       OP_APB_POLL: begin
         logic [47:0] hdr = hdr_of(i);
         polls_left = (hdr[47:32] == 0) ? 1000 : int'(hdr[47:32]);
-        request_apb(1'b0, arg0_of(i), '0);
+        void'(request_apb(1'b0, arg0_of(i), '0));
         waiting = WAIT_POLL;
         return 0;
       end
@@ -990,7 +1027,7 @@ module are_top_tb;
         return 0;
       end
       WAIT_APB: begin
-        if (apb_done_count != apb_request_count)
+        if (!apb_result_ready())
           return 0;
         apb_accesses++;
         check_apb_result(i);
@@ -999,7 +1036,7 @@ module are_top_tb;
       WAIT_POLL: begin
         logic [31:0] mask;
         logic [47:0] hdr;
-        if (apb_done_count != apb_request_count)
+        if (!apb_result_ready())
           return 0;
         apb_accesses++;
         hdr  = hdr_of(i);
@@ -1012,7 +1049,7 @@ module are_top_tb;
                          arg0_of(i), i, apb_result_rdata, apb_result_error, arg1_of(i), mask));
           return 1;
         end
-        request_apb(1'b0, arg0_of(i), '0);
+        void'(request_apb(1'b0, arg0_of(i), '0));
         return 0;
       end
       WAIT_CORE_RESET:
@@ -1046,13 +1083,13 @@ module are_top_tb;
           return 0;
         end
         counter_step = 0;
-        request_apb(1'b0, COUNTER_BASE, '0);
+        void'(request_apb(1'b0, COUNTER_BASE, '0));
         waiting = WAIT_COUNTERS;
         return 0;
       end
       WAIT_COUNTERS: begin
         if (counter_step < COUNTED) begin
-          if (apb_done_count != apb_request_count)
+          if (!apb_result_ready())
             return 0;
           apb_accesses++;
           if (apb_result_error)
@@ -1060,7 +1097,7 @@ module are_top_tb;
           counter_value[counter_step] = apb_result_rdata;
           counter_step++;
           if (counter_step < COUNTED)
-            request_apb(1'b0, COUNTER_BASE + 4 * counter_step, '0);
+            void'(request_apb(1'b0, COUNTER_BASE + 4 * counter_step, '0));
           else
             wait_until = cycle + COUNTER_SETTLE;
           return 0;
@@ -1236,8 +1273,9 @@ module are_top_tb;
     for (int t = 0; t < 65536; t++)
       tag_set[t] = 0;
     for (int i = 0; i < SCRIPT_DEPTH; i++) begin
-      line_state[i]  = LINE_IDLE;
-      line_waived[i] = 0;
+      line_state[i]   = LINE_IDLE;
+      line_waived[i]  = 0;
+      line_request[i] = 0;
     end
     for (int s = 0; s < 32; s++) begin
       ack_edge[s]          = -1;
@@ -1280,6 +1318,20 @@ module are_top_tb;
   logic        pwrite_next  = 1'b0;
   logic [11:0] paddr_next   = '0;
   logic [31:0] pwdata_next  = '0;
+  int          apb_current  = 0;
+
+  // Setup phase of the next request
+  function automatic void begin_transfer();
+    apb_current  = apb_current + 1;
+    psel_next    = 1'b1;
+    penable_next = 1'b0;
+    pwrite_next  = apb_request_write[apb_current];
+    paddr_next   = apb_request_addr[apb_current];
+    pwdata_next  = apb_request_wdata[apb_current];
+    apb_wait     = 0;
+    apb_settled  = core_up_pcycles >= APB_SETTLED_CYCLES;
+    apb_state    = APB_SETUP;
+  endfunction
 
   always @(posedge pclk) begin
     pcycle++;
@@ -1289,6 +1341,12 @@ module are_top_tb;
         fail("pready high while APB is in reset");
       if (pcycle >= apb_fall + RESET_ENTRY_CYCLES && pcycle <= apb_rise && (pslverr || prdata != '0))
         fail($sformatf("pslverr %0d, prdata %h while presetn is low", pslverr, prdata));
+
+      // The master ends a transfer at its first pready, so a second one for the
+      // same transfer shows up here in the next setup or idle cycle.
+      if (pready && !(psel && penable))
+        fail($sformatf("pready high outside an access phase (psel %0d, penable %0d, paddr 0x%03h)",
+                       psel, penable, paddr));
 
       // Access times are specified only once the core has settled after its reset
       core_up_pcycles = rst_n ? core_up_pcycles + 1 : 0;
@@ -1332,16 +1390,8 @@ module are_top_tb;
       if (preset_left == 0 && preset_start_count == preset_request_count) begin
         case (apb_state)
           APB_IDLE:
-            if (apb_done_count != apb_request_count) begin
-              psel_next    = 1'b1;
-              penable_next = 1'b0;
-              pwrite_next  = apb_request_write;
-              paddr_next   = apb_request_addr;
-              pwdata_next  = apb_request_wdata;
-              apb_wait     = 0;
-              apb_settled  = core_up_pcycles >= APB_SETTLED_CYCLES;
-              apb_state    = APB_SETUP;
-            end
+            if (apb_current < apb_request_count)
+              begin_transfer();
           APB_SETUP: begin
             penable_next = 1'b1;
             apb_state    = APB_ACCESS;
@@ -1360,15 +1410,19 @@ module are_top_tb;
               if (pready && (pwrite || pslverr) && prdata != '0)
                 fail($sformatf("prdata %h at the end of an APB %s of 0x%03h with pslverr %0d",
                                prdata, pwrite ? "write" : "read", paddr, pslverr));
-              apb_result_rdata = prdata;
-              apb_result_error = pslverr || !pready;
               if (verbose)
                 $display("pclk cycle %0d: APB %s 0x%03h data %h pslverr %0d after %0d cycles", pcycle,
                          pwrite ? "write" : "read", paddr, pwrite ? pwdata : prdata, pslverr, apb_wait);
-              psel_next        = 1'b0;
-              penable_next     = 1'b0;
-              apb_done_count   = apb_request_count;
-              apb_state        = APB_IDLE;
+              apb_done_rdata[apb_current] = prdata;
+              apb_done_error[apb_current] = pslverr || !pready;
+              apb_done_count              = apb_current;
+              psel_next                   = 1'b0;
+              penable_next                = 1'b0;
+              apb_state                   = APB_IDLE;
+
+              // psel stays high into the setup phase of a back-to-back request
+              if (apb_current < apb_request_count && apb_request_joined[apb_current + 1])
+                begin_transfer();
             end
           end
         endcase
