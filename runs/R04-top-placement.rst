@@ -20,13 +20,15 @@ placement's parasitic estimate and ideal clocks, is given below
 ============ ============ ============
 corner, mode setup WNS    hold WNS
 ============ ============ ============
-SS, func     +78.5 ps     +1.2 ps
-FF, func     +308.9 ps    -5.8 ps
+SS, func     +76.0 ps     +0.4 ps
+FF, func     +309.5 ps    -6.3 ps
 SS, shift    +4433 ps     +39.9 ps
-FF, shift    n/a          +13.9 ps
+FF, shift    +4690 ps     +13.9 ps
 ============ ============ ============
 
-These figures leave out paths inside the partitions, which their views hide,
+The shift rows come from the placement before the last one, which was
+redone on the partitions' current placements in func mode only. These
+figures leave out paths inside the partitions, which their views hide,
 and rest on views of unrouted partitions. Three things failed on the way. The
 synthesized netlist carried the partitions' default parameters, which OpenSTA
 could not read, so ``synth_blackboxes.tcl`` strips them. Half-density

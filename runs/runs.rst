@@ -56,9 +56,9 @@ has reached yet. Area is the synthesized cell area of the level without macros.
      - are_top
      - placement
      - 13,141
-     - +78.5
+     - +76.0
      - 0
-     - +1.2 / -5.8
+     - +0.4 / -6.3
      - n/a
      - n/a
      - 2,031

@@ -30,7 +30,7 @@ coverage, mutants) and the constraints and taps (`--early`).
 | bench, every level | every run passes | 10 of 10 runs pass | R05 |
 | coverage, lines and branches | 90% | top 99.3/99.5%, lane 100/100%, tracker 100/100% | R05 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18; lane 30, 19; tracker 28, 20 | R05 |
-| setup at SS, placed (trial goal) | WNS no worse than -59 ps | lane +0.1 ps, tracker +9.8 ps, top +78.5 ps | R02, R03, R04 |
+| setup at SS, placed (trial goal) | WNS no worse than -59 ps | lane +0.1 ps, tracker +9.8 ps, top +76.0 ps | R02, R03, R04 |
 | setup and hold at SS and FF, 5% OCV, extracted, flat | no negative slack | not measured (no routed level) | |
 | core insertion delay | at most 595 ps | not measured (no clock tree kept) | |
 | core skew, all levels | at most 100 ps | not measured | |
