@@ -839,10 +839,12 @@ def run_core_reset():
     def data(slot, beat, child):
         return random_beat(rng)
 
-    case.mark("traffic, slot 3 released once")
+    case.mark("traffic, slot 3 released once, slot 29 left complete")
     case.use(3, [0, 1], data)
     case.sync()
-    for slot in range(4, 30):
+    case.use(29, [0, 1], data, ack=False)
+    case.sync()
+    for slot in range(4, 29):
         case.use(slot, [0, 1], data)
     case.wait(120)
 
@@ -866,7 +868,7 @@ def run_core_reset():
     for beat in range(1, m.BEATS):
         case.send(0, beat, 1, data(0, beat, 1))
     case.use(0, [0], data, order="child")
-    for slot in (3, 4, 31):
+    for slot in (3, 4, 29, 31):
         case.use(slot, [0, 1], data)
     case.sync()
     case.read_counters()
