@@ -48,6 +48,16 @@ specification fixes:
 * tracker 22, the compare that drops a waiting credit when its slot opens, whose
   effect (one more credit) the specification leaves free.
 
+Two later runs added cases. A bridge that stretches ``pready`` by one cycle
+passed every run, because no run issued back-to-back transfers; the bench now
+fails a ``pready`` outside an access phase and the errors run chains 18
+transfers with no idle cycle. After that change the tracker's draw showed a
+third survivor (28, the core reset of slot 29's row flops), which no run
+reached because no slot held valid rows at the core reset and was used after
+it. The core_reset run now leaves slot 29 complete across the reset and
+reuses it, and the mutant is caught. The figures above are from the runs
+after both changes.
+
 Two branches of the APB bridge (an access pending when ``rst_n`` falls) are not
 reached, because the bench's APB commands block the script. The figures of
 the workload and latency runs are ``ingress_gbps`` 435.4, ``result_latency_cycles``
