@@ -15,7 +15,7 @@ import gen_cases
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Common functions
 # ----------------------------------------------------------------------------
 
 def as_float32(bits):
