@@ -5,8 +5,8 @@ Run table
 Every run that decided something is listed below, newest last. Setup and
 hold are worst slack at the SS and FF corners with the flow's own parasitic
 estimate (placement) or after synthesis with ideal clocks and no wires.
-Overflow and DRC are counted from global and detailed routing, which no run
-has reached yet. Area is the synthesized cell area of the level without macros.
+Overflow is counted by global routing and DRC by detailed routing, which no
+run has finished yet. Area is the synthesized cell area of the level without macros.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,16 @@ has reached yet. Area is the synthesized cell area of the level without macros.
      - n/a
      - n/a
      - n/a
+   * - R06
+     - are_tracker
+     - clock tree, global route
+     - 19,003
+     - -12.5
+     - -25.2
+     - +42.1 / +19.3
+     - 0
+     - not routed
+     - 2,345
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only
