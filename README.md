@@ -61,10 +61,11 @@ Open:
   The RTL fix is not made yet.
 * Clock tree, routing, GDS and the full `signoff run` at every level, flat
   timing, the clock report, IR drop, power, DRC and LVS. No level is signed
-  off. The project's own scripts for flat timing, clocks, cell shares, scan
-  shift and the four-state reset simulation are being brought up and are not
-  part of `make ci` yet.
-* CI takes about 30 minutes from an empty `build/`, most of it the lane's
+  off. The project's own checks are in `mk/checks.mk`: the four-state reset
+  simulation and its failure case run in `make ci`, the scan shift passed
+  through all 25 chains of the placed design, and flat timing and the clock
+  report wait for clock trees at every level.
+* CI took 21 minutes from an empty `build/` on 15 cores, most of it the lane's
   placement, against an aim of 20.
 * The lane is 1.66 times its cell estimate and the die 394.8 x 198.2 um
   instead of the plan's 338 x 164 um. The die outline is not yet a locked
