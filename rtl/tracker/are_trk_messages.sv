@@ -158,6 +158,14 @@ module are_trk_messages (
     .index (child_first)
   );
 
+  // The gates open whenever a request could leave, without the release and
+  // credit that may win the cycle. Those come from the ack check and the slot
+  // classification and were too late for the gate enable, so the rows hold
+  // under their own select instead.
+  logic resend_ready;
+
+  assign resend_ready = resend_enable & resend_busy & ~resend_full;
+
   for (genvar b = 0; b < 4; b++) begin : g_missing
     logic        clk_missing;
     logic        load;
@@ -167,7 +175,7 @@ module are_trk_messages (
 
     are_clock_gate u_gate_missing (
       .clk       (clk),
-      .enable    (load | resend_taken | ~reset_n),
+      .enable    (load | resend_ready | ~reset_n),
       .scan_en   (scan_en),
       .clk_gated (clk_missing)
     );
@@ -177,7 +185,7 @@ module are_trk_messages (
         children <= 32'd0;
       end else if (load) begin
         children <= scan_missing;
-      end else begin
+      end else if (resend_taken) begin
         children <= children & ~({31'd0, 1'b1} << child_first);
       end
     end
@@ -194,7 +202,7 @@ module are_trk_messages (
   // queue in the cycle after the ack was checked.
   assign release_sent = release_valid & ~credit_full;
   assign credit_taken = ~release_sent & candidate_valid & credit_pending[candidate_slot] & ~candidate_opens & ~credit_full;
-  assign resend_taken = ~release_sent & ~credit_taken & resend_enable & resend_busy & ~resend_full;
+  assign resend_taken = ~release_sent & ~credit_taken & resend_ready;
 
   assign send_credit = release_sent | credit_taken;
   assign send_resend = resend_taken;
