@@ -34,5 +34,5 @@ the path crosses three units. The fix belongs in the RTL (register the
 gate's enable one cycle earlier or take it from a flop), and is not made yet.
 
 Global routing found no overflow (``runs/reports/are_tracker_grt.txt``).
-Detailed routing was started on the same database and had not finished when
-this record was written.
+Detailed routing was started on the same database and stopped in its first
+pass when R07 replaced the database.

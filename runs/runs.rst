@@ -82,6 +82,16 @@ run has finished yet. Area is the synthesized cell area of the level without mac
      - 0
      - not routed
      - 2,345
+   * - R07
+     - are_tracker
+     - clock tree
+     - 19,013
+     - -1.0
+     - -1.0
+     - +42.0 / +19.3
+     - n/a
+     - n/a
+     - not recorded
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only

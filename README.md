@@ -16,13 +16,14 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 
 ## Targets and results
 
-The targets of the specification are listed below with what the runs
-measured so far, in the runs named (records in `runs/`). The RTL has not
-changed since commit 2432ced and the flow and constraints since aeb0f6a; the
-layout figures come from those, and the bench figures from the bench and case
-files of d7a147f. Nothing is signed off yet: no level has been
-routed, and `signoff run` has judged only the RTL checks (lock, design, bench,
-coverage, mutants) and the constraints and taps (`--early`).
+The targets of the specification are listed below with what the runs measured
+so far, in the runs named (records in `runs/`). The layout figures come from
+the flow and constraints of commit aeb0f6a with the RTL of 2432ced, except the
+tracker's R07, which has the RTL of 882da4c. The bench figures come from the
+bench and case files of d7a147f on the RTL of 882da4c. Nothing is signed off
+yet: no level has been routed, and `signoff run` has judged only the RTL checks
+(lock, design, bench, coverage, mutants) and the constraints and taps
+(`--early`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,10 +34,10 @@ coverage, mutants) and the constraints and taps (`--early`).
 | coverage, lines and branches | 90% | top 99.3/99.5%, lane 100/100%, tracker 100/100% | R05 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18; lane 30, 19; tracker 28, 20 | R05 |
 | setup at SS, placed (trial goal) | WNS no worse than -59 ps | lane +0.1 ps, tracker +9.8 ps, top +76.0 ps | R02, R03, R04 |
-| setup and hold at SS and FF, 5% OCV, extracted, flat | no negative slack | not measured (no routed level); tracker after its clock tree, flow estimate: setup -12.5 ps SS, hold +42.1 / +19.3 ps | R06 |
+| setup and hold at SS and FF, 5% OCV, extracted, flat | no negative slack | not measured (no routed level); tracker after its clock tree, flow estimate: setup -1.0 ps SS, hold +42.0 / +19.3 ps | R07 |
 | core insertion delay | at most 595 ps | not measured (no clock tree kept) | |
 | core skew, all levels | at most 100 ps | not measured | |
-| hold buffers | under 10% of cell area | tracker 7.9% after its clock tree; lane and top not built | R06 |
+| hold buffers | under 10% of cell area | tracker 7.9% after its clock tree; lane and top not built | R07 |
 | SLVT share | at most 35% of cells | lane 7.1%, tracker 2.5% (placed) | R02, R03 |
 | static IR drop | 1% partition, 2% top | not measured | |
 | cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | 39,939, 19,003, 13,141 | R02, R03, R04 |
@@ -56,9 +57,9 @@ through placement; and the CI check of the floorplan and scan targets.
 
 Open:
 
-* The tracker misses setup by 12.5 ps after its clock tree, at the enable of
-  a resend clock gate that follows the ack path through three units (R06).
-  The RTL fix is not made yet.
+* The tracker misses setup by 1.0 ps after its clock tree, at the load enable
+  of a resend clock gate that follows the classify stage (R07; R06 missed by
+  12.5 ps before the gates were opened from flops).
 * Clock tree, routing, GDS and the full `signoff run` at every level, flat
   timing, the clock report, IR drop, power, DRC and LVS. No level is signed
   off. The project's own checks are in `mk/checks.mk`: the four-state reset
