@@ -209,5 +209,7 @@ A second reading of the plan found the cases below. Each is settled in
      - a release, a software clear and a reset also empty the bypass stages
        that hold the slot, and a row-valid clear wins over a bitmap write to
        the same row on the same edge
-     - Murphi pipeline model (passes with the fix); a directed top bench case
-       is still to be written
+     - Murphi pipeline model (passes with the fix); bench runs reuse
+       (release with a duplicate in flight, next use one and two cycles
+       behind) and replay_limit (software clear with a stream of the same
+       row), both failing on a tracker without the flush
