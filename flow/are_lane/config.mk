@@ -114,3 +114,18 @@ export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_macro_clocks.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC            = $(SDC_FILE)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Stock layer adjustment. Global route repairs setup and hold again on its
+# own parasitics before the detailed route, and antennas are repaired there.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# The kit's register files have an empty layout; the stream-out accepts them.
+export GDS_ALLOW_EMPTY = fake.*
