@@ -14,6 +14,7 @@ include mk/flow.mk
 include mk/top.mk
 include mk/checks.mk
 include mk/model.mk
+include mk/signoff.mk
 
 # ============================================================================
 # Reference model and case files
