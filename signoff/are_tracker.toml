@@ -64,3 +64,26 @@ load_ff = 10.0
 module = "are_trk_counters"
 text   = ["if (addr_q[3:0] < 4'(COUNTERS)) begin", "end else if (addr_q == ADDR_FAILED) begin"]
 reason = "the register bridge sends the tracker only the read indices 0 to 2 (STATE_LO, STATE_HI, FAILED) and 16 to 27 (the counters), so the read decode never falls through to its default"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["hdr_data[7]", "hdr_data[8]", "hdr_data[9]", "hdr_data[10]", "hdr_data[11]", "hdr_data[30]",
+          "hdr_data[31]", "hdr_data[32]", "hdr_data[33]", "hdr_data[34]", "hdr_data[35]", "hdr_data[36]",
+          "hdr_data[37]", "hdr_data[38]", "hdr_data[39]", "hdr_data[40]", "hdr_data[41]", "hdr_data[42]",
+          "hdr_data[43]", "hdr_data[44]", "hdr_data[45]", "hdr_data[46]", "hdr_data[47]",
+          "msg_data[30]", "msg_data[31]"]
+reason = "fields that the message formats hold at zero: the child field (11:7) and bits 47:30 of a result header, and bits 31:30 of a child message"
+
+# ============================================================================
+# Outline
+# ============================================================================
+# The outline frozen with the RTL: 65.88 x 89.1 um, from the partitions' areas at 54 %
+# utilization (specification, section 11.4)
+
+[[goal]]
+figure = "die_area_um2"
+max    = 5870.0

@@ -1343,8 +1343,9 @@ module are_top_tb;
         fail($sformatf("pslverr %0d, prdata %h while presetn is low", pslverr, prdata));
 
       // The master ends a transfer at its first pready, so a second one for the
-      // same transfer shows up here in the next setup or idle cycle.
-      if (pready && !(psel && penable))
+      // same transfer shows up here in the next setup or idle cycle. Before the
+      // reset has taken effect, pready may still hold its power-up value.
+      if (pready && !(psel && penable) && !(pcycle >= apb_fall && pcycle < apb_fall + RESET_ENTRY_CYCLES))
         fail($sformatf("pready high outside an access phase (psel %0d, penable %0d, paddr 0x%03h)",
                        psel, penable, paddr));
 
