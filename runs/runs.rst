@@ -5,8 +5,9 @@ Run table
 Every run that decided something is listed below, newest last. Setup and
 hold are worst slack at the SS and FF corners with the flow's own parasitic
 estimate (placement) or after synthesis with ideal clocks and no wires.
-Overflow is counted by global routing and DRC by detailed routing, which no
-run has finished yet. Area is the synthesized cell area of the level without macros.
+Overflow is counted by global routing and DRC by detailed routing. From
+R08 on, a routed level's slack is sign-off's, extracted, at SS and FF. Area is the synthesized cell area of the level without macros, and for a
+routed level its final cell area.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +93,16 @@ run has finished yet. Area is the synthesized cell area of the level without mac
      - n/a
      - n/a
      - not recorded
+   * - R08
+     - are_tracker
+     - routed, GDS, full sign-off
+     - 19,011
+     - +4.7
+     - 0
+     - +47.5 / +12.6
+     - 0
+     - 0
+     - 3,103
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only
