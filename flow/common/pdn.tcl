@@ -11,10 +11,41 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # The M5 straps are the partition's supply pins, which the top reaches from
 # its M8 mesh. Nothing is drawn above M5.
+set strap_width   0.12
+set strap_spacing 0.072
+set strap_pitch   5.4
+set strap_offset  0.3
+
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset
+
+# Context register file columns
+# The 32x46 file draws about as much as the 128x64 one through a quarter as
+# many M4 bars, and each bar carries its share up to 2.7 um to a strap. Its
+# column gets a second pair midway between the pairs above. Only core straps
+# become pins, so the pair runs the full core height.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set pair      [expr {2 * $strap_width + $strap_spacing}]
+set midway    [expr {$strap_offset + $strap_pitch / 2.0}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {
+        continue
+    }
+    set left  [expr {[[$inst getBBox] xMin] / double($dbu) - $core_left}]
+    set right [expr {[[$inst getBBox] xMax] / double($dbu) - $core_left}]
+    set first [expr {$midway + ceil(($left - $midway) / $strap_pitch) * $strap_pitch}]
+    set count [expr {int(floor(($right - $pair - $first) / $strap_pitch)) + 1}]
+    if {$count > 0} {
+        add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+            -pitch $strap_pitch -offset $first -number_of_straps $count
+    }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
