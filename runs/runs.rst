@@ -103,6 +103,16 @@ routed level its final cell area.
      - 0
      - 0
      - 3,103
+   * - R09
+     - are_lane
+     - routed, GDS, full sign-off
+     - 39,939
+     - -20.2
+     - -118
+     - +45.4 / -3.5
+     - 0
+     - 0
+     - 6,172
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only
