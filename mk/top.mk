@@ -5,7 +5,7 @@
 # stage is redone when a file it reads changes, a partition database too,
 # and not when a file is only touched.
 
-TOP_BUILD   := build/top_flow
+TOP_BUILD   ?= build/top_flow
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/are_top/base
 TOP_VIEWS   := $(TOP_BUILD)/views
 TOP_STAMPS  := $(TOP_BUILD)/stamps
@@ -35,8 +35,14 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(TOP_CORES) \
     DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-# Content key of a file list and an earlier key
-top_key = $(shell { echo '$(2) $(TOP_DONT_USE)'; sha1sum $(sort $(1)) 2>&1; } | sha1sum | cut -c1-16)
+# Lines of the named sections of config.mk (titles split by |; the header
+# before the first ruled title is the empty title)
+top_sections = awk -v titles='$(1)' 'BEGIN { count = split(titles, list, "|"); for (i = 1; i <= count; i++) wanted[list[i]] = 1 } \
+    /^\# =+$$/ { ruled = 1; next } ruled && /^\# [A-Za-z]/ { title = substr($$0, 3); ruled = 0; next } \
+    { ruled = 0; if (title in wanted) print }' flow/are_top/config.mk
+
+# Content key of a file list, config.mk sections and an earlier key
+top_key = $(shell { echo '$(2) $(TOP_DONT_USE)'; sha1sum $(sort $(1)) 2>&1; $(call top_sections,$(3)); } | sha1sum | cut -c1-16)
 
 # Run one ORFS or openroad step into a log, and time it
 define top_step
@@ -54,19 +60,27 @@ endef
 
 TOP_RTL := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null) rtl/macros/*.sv)
 
-TOP_INPUTS_synth     = design.json flow/are_top/config.mk constraints/are_top.sdc \
-                       flow/are_top/synth_blackboxes.tcl $(TOP_RTL)
+TOP_INPUTS_synth     = design.json constraints/are_top.sdc \
+                       flow/are_top/synth_canonicalize.tcl $(TOP_RTL)
 TOP_INPUTS_views     = flow/are_top/partition_views.tcl \
                        $(foreach level,$(TOP_PARTITIONS),constraints/$(level).sdc $(TOP_ODB_$(level)))
 TOP_INPUTS_floorplan = flow/are_top/outline.tcl flow/are_top/block_place.tcl flow/are_top/pins.tcl flow/are_top/rows.tcl \
                        flow/are_top/pdn.tcl flow/common/scan_swap.tcl
 TOP_INPUTS_place     = flow/are_top/channel_density.tcl flow/are_top/scan_stitch.tcl flow/are_top/channel_release.tcl \
-                       flow/common/repair_place.tcl flow/are_top/place_finish.tcl flow/are_top/stage_timing.tcl
+                       flow/common/repair_place.tcl flow/are_top/place_finish.tcl
+TOP_INPUTS_cts       = flow/are_top/cts_wires.tcl flow/are_top/post_cts.tcl
+TOP_INPUTS_route     =
+TOP_INPUTS_final     = flow/are_top/final_rc.tcl
+TOP_INPUTS_gds       = $(foreach level,$(TOP_PARTITIONS),build/flow/$(level)/results/asap7/$(level)/base/6_final.gds)
 
-TOP_KEY_synth     := $(call top_key,$(TOP_INPUTS_synth),)
-TOP_KEY_views     := $(call top_key,$(TOP_INPUTS_views),$(TOP_ODB_are_lane) $(TOP_ODB_are_tracker))
-TOP_KEY_floorplan := $(call top_key,$(TOP_INPUTS_floorplan),$(TOP_KEY_synth) $(TOP_KEY_views))
-TOP_KEY_place     := $(call top_key,$(TOP_INPUTS_place),$(TOP_KEY_floorplan))
+TOP_KEY_synth     := $(call top_key,$(TOP_INPUTS_synth),,|Synthesis)
+TOP_KEY_views     := $(call top_key,$(TOP_INPUTS_views),$(TOP_ODB_are_lane) $(TOP_ODB_are_tracker),)
+TOP_KEY_floorplan := $(call top_key,$(TOP_INPUTS_floorplan),$(TOP_KEY_synth) $(TOP_KEY_views),Partition views and corners|Floorplan)
+TOP_KEY_place     := $(call top_key,$(TOP_INPUTS_place),$(TOP_KEY_floorplan),Placement)
+TOP_KEY_cts       := $(call top_key,$(TOP_INPUTS_cts),$(TOP_KEY_place),Clock tree)
+TOP_KEY_route     := $(call top_key,$(TOP_INPUTS_route),$(TOP_KEY_cts),Routing)
+TOP_KEY_final     := $(call top_key,$(TOP_INPUTS_final),$(TOP_KEY_route),Finishing)
+TOP_KEY_gds       := $(call top_key,$(TOP_INPUTS_gds),$(TOP_KEY_final),)
 
 TOP_STAMP = $(TOP_STAMPS)/$(1)-$(TOP_KEY_$(1)).done
 
@@ -131,22 +145,76 @@ $(call TOP_STAMP,place): $(call TOP_STAMP,floorplan)
 	@$(call top_timing,3_place,FF,func)
 	@touch $@
 
+# ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+
+.PHONY: top-cts top-route top-final top-gds
+top-cts: $(call TOP_STAMP,cts)
+top-route: $(call TOP_STAMP,route)
+top-final: $(call TOP_STAMP,final)
+top-gds: $(call TOP_STAMP,gds)
+
+$(call TOP_STAMP,cts): $(call TOP_STAMP,place)
+	@rm -f $(TOP_STAMPS)/cts-*.done
+	$(call top_step,cts,$(top_orfs) TOP_VIEWS=$(CURDIR)/$(TOP_VIEWS) do-cts)
+	@$(call top_timing,4_cts,SS,func)
+	@$(call top_timing,4_cts,FF,func)
+	@touch $@
+
+$(call TOP_STAMP,route): $(call TOP_STAMP,cts)
+	@rm -f $(TOP_STAMPS)/route-*.done
+	$(call top_step,route,$(top_orfs) TOP_VIEWS=$(CURDIR)/$(TOP_VIEWS) do-route)
+	@$(call top_timing,5_route,SS,func)
+	@$(call top_timing,5_route,FF,func)
+	@touch $@
+
+$(call TOP_STAMP,final): $(call TOP_STAMP,route)
+	@rm -f $(TOP_STAMPS)/final-*.done
+	$(call top_step,final,$(top_orfs) TOP_VIEWS=$(CURDIR)/$(TOP_VIEWS) do-finish)
+	@$(call top_timing,6_final,SS,func)
+	@$(call top_timing,6_final,FF,func)
+	@touch $@
+
+# The partitions' GDS are merged in, so they must be final by then
+$(call TOP_STAMP,gds): $(call TOP_STAMP,final) $(TOP_INPUTS_gds)
+	@rm -f $(TOP_STAMPS)/gds-*.done
+	$(call top_step,gds,$(top_orfs) TOP_VIEWS=$(CURDIR)/$(TOP_VIEWS) do-gds)
+	@touch $@
+
 # Setup and hold of a stage at one corner in one mode, in func or shift
-# rather than the flow's own constraints
+# rather than the flow's own constraints, and the clock latency by sink
+# group once the tree is built. The report does not change the database,
+# so it is not part of any key: top-timing writes it again for
+# TOP_TIMING_STAGE (3_place, 4_cts, 5_route, 6_final).
 top_timing = SIGNOFF_MODE=$(3) VIEW_CORNER=$(2) VIEWS=$(TOP_VIEWS) FLOW_HOME=$(FLOW_HOME) \
     STAGE_ODB=$(TOP_RESULTS)/$(1).odb STAGE_REPORT=$(TOP_BUILD)/$(1)_$(2)_$(3).rpt \
     PROJECT_SDC=constraints/are_top.sdc \
     openroad -exit -no_splash -threads $(TOP_CORES) flow/are_top/stage_timing.tcl > $(TOP_BUILD)/$(1)_$(2)_$(3).log 2>&1 \
-    && head -3 $(TOP_BUILD)/$(1)_$(2)_$(3).rpt
+    && head -3 $(TOP_BUILD)/$(1)_$(2)_$(3).rpt \
+    || { tail -5 $(TOP_BUILD)/$(1)_$(2)_$(3).log; exit 1; }
+
+TOP_TIMING_STAGE ?= 3_place
+
+.PHONY: top-timing
+top-timing:
+	@$(call top_timing,$(TOP_TIMING_STAGE),SS,func)
+	@$(call top_timing,$(TOP_TIMING_STAGE),FF,func)
 
 # ============================================================================
 # Picture and early sign-off
 # ============================================================================
 
+# Database of the picture and the stage that writes it; 6_final shows the
+# routed layout
+TOP_PICTURE_STAGE ?= 3_place
+top_picture_step   = $(word 2,$(subst :, ,$(filter $(TOP_PICTURE_STAGE):%,3_place:place 4_cts:cts 5_route:route 6_final:final)))
+
 .PHONY: top-picture top-early
-top-picture: $(call TOP_STAMP,place)
-	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE=$(CURDIR)/$(TOP_BUILD)/are_top_placed.png \
-	    openroad -exit -no_splash flow/are_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+top-picture: $(call TOP_STAMP,$(top_picture_step))
+	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb \
+	    TOP_PICTURE=$(CURDIR)/$(TOP_BUILD)/are_top_$(TOP_PICTURE_STAGE).png \
+	    openroad -exit -no_splash -threads $(TOP_CORES) flow/are_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 top-early: $(call TOP_STAMP,synth)
 	signoff run signoff/are_top.toml --early $(TOP_RESULTS)/1_2_yosys.v

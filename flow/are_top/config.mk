@@ -23,7 +23,7 @@ export VERILOG_FILES     := $(wildcard $(addprefix $(PROJECT_ROOT)/,$(TOP_RTL) r
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/are_top.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES   = are_lane are_tracker fakeregfile_128x64 fakeregfile_32x46
-export SYNTH_CANONICALIZE_TCL = $(FLOW_TOP)/synth_blackboxes.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_TOP)/synth_canonicalize.tcl
 
 # Slow corner for mapping. LVT first gives the flops and the clock buffers,
 # as in the partitions, so that the top's tree matches theirs. The top's
@@ -49,11 +49,6 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/are_lane.SS.lib $(TOP_VIEWS)/are_tracker.SS.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/are_lane.FF.lib $(TOP_VIEWS)/are_tracker.FF.lib
 endif
-
-# The partitions' GDS joins the top's at the end. Their register files have
-# an empty layout in the kit.
-export ADDITIONAL_GDS  = $(foreach level,are_lane are_tracker,$(PROJECT_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/6_final.gds)
-export GDS_ALLOW_EMPTY = fake.*
 
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 20
@@ -125,3 +120,24 @@ export PRE_CTS_TCL            = $(FLOW_TOP)/cts_wires.tcl
 export POST_CTS_TCL           = $(FLOW_TOP)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC            = $(SDC_FILE)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global route repairs setup and hold again on its own parasitics, with the
+# partitions' views at both corners.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, and the grid's drop analysis
+# in the final report stops without it.
+export PRE_FINAL_REPORT_TCL = $(FLOW_TOP)/final_rc.tcl
+
+# The partitions' GDS joins the top's at the end. Their register files have
+# an empty layout in the kit.
+export ADDITIONAL_GDS  = $(foreach level,are_lane are_tracker,$(PROJECT_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/6_final.gds)
+export GDS_ALLOW_EMPTY = fake.*

@@ -58,13 +58,16 @@ source $::env(PARTITION_SDC)
 rename set_driving_cell {}
 rename partition_set_driving_cell set_driving_cell
 
+# The clock goes propagated first, because the estimate leaves the nets of
+# an ideal clock without parasitics (the lane's tree then read 70 to 110 ps
+# short at SS).
+if {$step >= 4} {
+    set_propagated_clock [all_clocks]
+}
 if {$routed && [file exists $spef]} {
     read_spef $spef
 } else {
     estimate_parasitics -placement
-}
-if {$step >= 4} {
-    set_propagated_clock [all_clocks]
 }
 
 # The model holds the partition's insertion delay, and the top adds its own
