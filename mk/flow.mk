@@ -24,7 +24,7 @@ FLOW_DONT_USE_synth := *_ASAP7_75t_SL
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
     WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
-    FLOW_VARIANT=base \
+    FLOW_VARIANT=$(or $(3),base) \
     NUM_CORES=$(FLOW_CORES) \
     DONT_USE_CELLS='$(strip $(FLOW_DONT_USE) $(FLOW_DONT_USE_$(2)))'
 
@@ -36,6 +36,11 @@ FLOW_ORFS_cts       = do-cts
 FLOW_ORFS_route     = do-route
 FLOW_ORFS_final     = do-finish
 FLOW_ORFS_gds       = do-gds
+
+# The ECO repairs the routed database in a variant of its own, and ORFS's
+# final report and stream-out finish it there.
+FLOW_ORFS_eco    = RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run do-6_report do-gds
+FLOW_VARIANT_eco = eco
 
 # ============================================================================
 # Stages of one level
@@ -54,6 +59,7 @@ $(1)_KEY_cts       := $$(word 4,$$($(1)_KEYS))
 $(1)_KEY_route     := $$(word 5,$$($(1)_KEYS))
 $(1)_KEY_final     := $$(word 6,$$($(1)_KEYS))
 $(1)_KEY_gds       := $$(word 7,$$($(1)_KEYS))
+$(1)_KEY_eco       := $$(word 8,$$($(1)_KEYS))
 endef
 
 # One stage, stamped with its content key (flow/common/stage_keys.py)
@@ -68,7 +74,7 @@ $$($(1)_STAMP_$(2)): $$($(1)_STAMP_$(3))
 	@rm -f $$($(1)_STAMPS)/$(2)-*.done
 	@echo "flow: $(1) $(2), key $$($(1)_KEY_$(2))"
 	@start=$$$$(date +%s); \
-	$$(call flow_orfs,$(1),$(2)) $(FLOW_ORFS_$(2)) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
+	$$(call flow_orfs,$(1),$(2),$(FLOW_VARIANT_$(2))) $(FLOW_ORFS_$(2)) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
 	    || { tail -40 $(FLOW_BUILD)/$(1)/$(2).log; echo "flow: $(1) $(2) failed, see $(FLOW_BUILD)/$(1)/$(2).log"; exit 1; }; \
 	echo "flow: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
 	@touch $$@
@@ -82,7 +88,8 @@ $(foreach level,$(FLOW_LEVELS),\
   $(eval $(call FLOW_STAGE,$(level),cts,place))\
   $(eval $(call FLOW_STAGE,$(level),route,cts))\
   $(eval $(call FLOW_STAGE,$(level),final,route))\
-  $(eval $(call FLOW_STAGE,$(level),gds,final)))
+  $(eval $(call FLOW_STAGE,$(level),gds,final))\
+  $(eval $(call FLOW_STAGE,$(level),eco,gds)))
 
 # ============================================================================
 # Checks and groups

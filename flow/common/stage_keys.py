@@ -31,6 +31,7 @@ STAGES = [
     ("route", ["Routing"], []),
     ("final", ["Finishing"], []),
     ("gds", [], []),
+    ("eco", [], ["flow/common/eco.tcl"]),
 ]
 
 

@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Slew, setup and hold repair on the routed database
+# ----------------------------------------------------------------------------
+# Run through ORFS's 'run' target in FLOW_VARIANT=eco. It reads the base
+# variant's 6_final and leaves 6_1_fill for ORFS's final report and GDS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+set block [ord::get_db_block]
+
+# Constraints and parasitics, both corners
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set base [file join [file dirname $::env(RESULTS_DIR)] base]
+read_spef -corner slow $base/6_final.spef
+read_spef -corner fast $base/6_final.spef
+
+# Slack at both corners and slew misses, in the log and the eco report
+set report [open $::env(REPORTS_DIR)/eco_timing.rpt w]
+proc report_eco {label} {
+    foreach corner {slow fast} {
+        set line [format "%-8s %-4s setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" $label $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+        puts $line
+        puts $::report $line
+    }
+    set line [format "%-8s max slew violations %d, max capacitance %d" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts $line
+    puts $::report $line
+}
+report_eco before
+
+# Cells and their nets before the repair
+remove_fillers
+foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set net_before([$net getName]) [lsort $pins]
+}
+
+# Repair
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+report_eco repair
+
+# Legalisation moves only new and resized cells
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires off every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        lappend pins $name/[[$iterm getMTerm] getName]
+        if {![info exists cell_before($name)]
+            || $cell_before($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            set moved 1
+        }
+    }
+    set name [$net getName]
+    if {$moved || ![info exists net_before($name)] || $net_before($name) ne [lsort $pins]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+utl::info FLW 970 "eco: wires of $rerouted nets removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Detailed route with the flow's settings
+set arguments [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# A pin without access point (DRT-1231) or a violation that is left names
+# nets whose old wires block the new ones. Their wires are removed and the
+# route is run again, up to three times.
+for {set round 1} {$round <= 3} {incr round} {
+    set blocked {}
+    if {[catch {detailed_route {*}$arguments} message]} {
+        if {![regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name]} {
+            error $message
+        }
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        lappend blocked [[$iterm getNet] getName]
+    } else {
+        set drc [open $::env(REPORTS_DIR)/eco_drc.rpt]
+        foreach {-> name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+            lappend blocked [string map {\\ {}} $name]
+        }
+        close $drc
+    }
+    if {$blocked eq ""} break
+    utl::warn FLW 971 "eco: route round $round, [llength [lsort -unique $blocked]] nets rerouted"
+    foreach name [lsort -unique $blocked] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+if {$blocked ne ""} {
+    utl::error FLW 972 "eco: detailed route left violations, see eco_drc.rpt"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# Slack on the extracted result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+read_spef -corner slow $::env(OBJECTS_DIR)/eco.spef
+read_spef -corner fast $::env(OBJECTS_DIR)/eco.spef
+report_eco after
+close $report
