@@ -34,10 +34,10 @@ check-cases:
 	test $$(ls tests/cases/*.hex | wc -l) -eq $$(ls build/cases/*.hex | wc -l)
 
 # ============================================================================
-# Sign-off, front end (sources only)
+# Sign-off, front end (sources only; coverage since RTL freeze)
 # ============================================================================
 
-SIGNOFF_FRONT ?= lock,design,bench,mutants
+SIGNOFF_FRONT ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 4
 
 .PHONY: $(addprefix front-,$(LEVELS))

@@ -945,7 +945,46 @@ not finish. The model files list the decisions that their writer made where
 this specification is silent.
 
 
-15. Figures from runs
+15. RTL freeze and outline
+==========================
+
+The RTL is frozen at commit 882da4c. The routed partitions (runs R08 and
+R09) called for no change to it, because their last misses are met by repair
+on the routed database or by the power grid. The top has not yet been routed
+on the routed partitions' views. A later change to ``rtl/`` needs a reason
+from a run report, a review row or a failing test, and the commit names it.
+
+The outline was frozen with the RTL. It follows from the partitions' areas
+at 54% utilization (section 11.4). The lane needs 6,117 um² of cells, taps
+and macros, so its core is 6,117 / 0.54 = 11,328 um², which at the tracker's
+height of 86.94 um (322 rows of 0.27 um) is 130.30 um wide. The tracker needs
+2,992 um², a core of 5,541 um² and 63.72 um at the same height. With the
+1.08 um margin on every side the partitions measure 132.462 x 89.1 um and
+65.88 x 89.1 um. The die then takes two lane columns, the tracker column, two
+20 um strips and two channels of 11.995 um across, which is 394.794 um, and
+two lane rows, the 11.98 um channel between them and the 4 um margins in
+height, which is 198.18 um. The goals below are set in each level's sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level
+     - Outline
+     - ``die_area_um2`` at most
+   * - ``are_lane``
+     - 132.462 x 89.1 um
+     - 11,802.4
+   * - ``are_tracker``
+     - 65.88 x 89.1 um
+     - 5,870.0
+   * - ``are_top``
+     - 394.794 x 198.18 um
+     - 78,240.3
+
+
+16. Figures from runs
 =====================
 
 The figures below come from the runs recorded in ``runs/`` (run number in

@@ -14,71 +14,77 @@ register-file macros in all.
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`), the run records in `runs/`.
 
+
 ## Targets and results
 
-The targets of the specification are listed below with what the runs measured
-so far, in the runs named (records in `runs/`). The layout figures come from
-the flow and constraints of commit aeb0f6a with the RTL of 2432ced, except the
-tracker's R07, which has the RTL of 882da4c. The bench figures come from the
-bench and case files of d7a147f on the RTL of 882da4c. Nothing is signed off
-yet: no level has been routed, and `signoff run` has judged only the RTL checks
-(lock, design, bench, coverage, mutants) and the constraints and taps
-(`--early`).
+The targets of the specification are listed below with what the runs measured,
+in the runs named (records in `runs/`). The routed figures are sign-off's
+(`signoff run`, extracted, at SS, TT and FF) on the RTL of 882da4c, which is
+frozen (see below). The tracker of R08 was built with the flow of cd0391b, the
+lane of R09 with that of 1ccc4ff (the grid change in 1ccc4ff leaves the lane's
+grid as it was). The bench figures come from the bench of c3ccddd. No level is
+signed off: every miss stands in `signoff/pending`, and the top has not been
+routed on the routed partitions' views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R05, bench run workload |
-| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R05, bench run latency |
-| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R05, bench run latency |
-| bench, every level | every run passes | 10 of 10 runs pass | R05 |
-| coverage, lines and branches | 90% | top 99.3/99.5%, lane 100/100%, tracker 100/100% | R05 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18; lane 30, 19; tracker 28, 20 | R05 |
-| setup at SS, placed (trial goal) | WNS no worse than -59 ps | lane +0.1 ps, tracker +9.8 ps, top +76.0 ps | R02, R03, R04 |
-| setup and hold at SS and FF, 5% OCV, extracted, flat | no negative slack | not measured (no routed level); tracker after its clock tree, flow estimate: setup -1.0 ps SS, hold +42.0 / +19.3 ps | R07 |
-| core insertion delay | at most 595 ps | not measured (no clock tree kept) | |
-| core skew, all levels | at most 100 ps | not measured | |
-| hold buffers | under 10% of cell area | tracker 7.9% after its clock tree; lane and top not built | R07 |
-| SLVT share | at most 35% of cells | lane 7.1%, tracker 2.5% (placed) | R02, R03 |
-| static IR drop | 1% partition, 2% top | not measured | |
-| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | 39,939, 19,003, 13,141 | R02, R03, R04 |
-| outline | about 2:1 | 394.8 x 198.2 um (1.99:1) | R04 |
-| DRC, LVS | clean | not run | |
-
+| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R08, R09 (bench in full sign-off) |
+| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R08, R09 |
+| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R08, R09 |
+| bench, every level, RTL and netlists | every run passes | 10 of 10 runs on RTL; gate level from four starts passes in lane and tracker | R08, R09 |
+| coverage, lines and branches | 90% | top 99.3/99.5% (R05), lane 100/100%, tracker 100/100% | R05, R08, R09 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18 (R05); lane 30, 19; tracker 28, 20 | R05, R08, R09 |
+| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | tracker +4.7 ps setup SS, +12.6 ps hold FF; lane -20.2 ps setup SS, -3.5 ps hold FF; top not routed on final views | R08, R09 |
+| flat setup and hold across levels | no negative slack | not run (needs the routed top) | |
+| core insertion delay | at most 595 ps | tracker 233 ps, lane 285 ps at SS inside the partitions; top not measured | R08, R09 |
+| core skew, all levels | at most 100 ps | lane alone 106 ps, tracker 50.5 ps; flat clock report not run | R08, R09 |
+| hold buffers | under 10% of cell area | lane 8.54%, tracker 8.46% | R08, R09 |
+| SLVT share | at most 35% of cells | lane 12.5%, tracker 3.0% | R08, R09 |
+| static IR drop | 1% partition, 2% top | tracker 1.13%, lane 1.09% (VDD); top not measured | R08, R09 |
+| power, workload at 850 MHz | none (estimate) | lane 38.1 mW, tracker 17.3 mW, most of it in the register files' typical-only views | R08, R09 |
+| DRC, LVS | clean | lane and tracker clean; top not run | R08, R09 |
+| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,011, 13,141; placed and routed 55,248 and 23,687 | R04, R08, R09 |
+| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); lane 11,802 um2 and tracker 5,870 um2 meet their goals | R04, R08, R09 |
 
 ## Status
 
+The RTL is frozen at commit 882da4c (specification, section 15). A later
+change to `rtl/` needs a reason from a run, a review row or a failing test.
+The outline joined the goals at freeze (`die_area_um2` in each sign-off
+configuration).
+
 Closed: the specification, interface and integration notes; both review
-tables (plan findings R1 to R12, second-review cases S1 to S5, and the model
-check's finding P1); the two Murphi models (`make model`); the Python
-reference model and case generator; all RTL at full size (four lanes with
-eight adders each, the tracker, the top, 18 macros); the top testbench with
-ten runs; constraints, signoff configurations and the flow of every level
-through placement; and the CI check of the floorplan and scan targets.
+tables (R1 to R12, S1 to S5 and the model check's P1); the two Murphi models;
+the reference model and case generator; all RTL at full size; the top
+testbench; constraints, sign-off configurations and the flow of every level
+through GDS, with an ECO stage for the partitions; the lane and the tracker
+routed to GDS with 0 routing violations and judged by full sign-off runs;
+`make signoff` and the run excerpts.
 
-Open:
+Open (each miss of sign-off stands in `signoff/pending`):
 
-* The tracker misses setup by 1.0 ps after its clock tree, at the load enable
-  of a resend clock gate that follows the classify stage (R07; R06 missed by
-  12.5 ps before the gates were opened from flops).
-* Clock tree, routing, GDS and the full `signoff run` at every level, flat
-  timing, the clock report, IR drop, power, DRC and LVS. No level is signed
-  off. The project's own checks are in `mk/checks.mk`: the four-state reset
-  simulation and its failure case run in `make ci`, the scan shift passed
-  through all 25 chains of the placed design, and flat timing and the clock
-  report wait for clock trees at every level.
-* CI took 21 minutes from an empty `build/` on 15 cores, most of it the lane's
-  placement, against an aim of 20.
-* The lane is 1.66 times its cell estimate and the die 394.8 x 198.2 um
-  instead of the plan's 338 x 164 um. The die outline is not yet a locked
-  goal, which comes at RTL freeze.
-* The accumulate loop of the lane has no setup margin after placement
-  (+0.1 ps), before the clock tree.
+* The tracker's only miss was its static drop of 1.13% at the context
+  register file (R08). The grid now puts a second strap pair over that file
+  (1ccc4ff, 0.42% in a static trial); the tracker is being rebuilt with it.
+* The lane misses setup by 20.2 ps and hold by 3.5 ps after extraction, has
+  182 slew misses on two high-fanout nets and a clock slew of 98 ps on 7
+  flops, and its drop is 1.09% in a register-file pin channel (R09). The ECO
+  stage (`make flow-are_lane-eco`) repairs the first three on the routed
+  database and is not yet judged by sign-off; the drop needs finer straps
+  over the pin channels and a rebuilt lane.
+* The lane's own skew is 106 ps, over the 30 ps share of a partition and the
+  100 ps of all levels: its 16 gated branches are balanced only coarsely.
+* The top has been taken through clock tree and route only in a trial on
+  views of the partitions' clock-tree databases. Its route on the routed
+  partitions' views, its sign-off, flat timing across the levels and the flat
+  clock report have not been run. The trial's detailed route took 2.4 hours
+  on 4 threads and left hold misses of up to 160 ps at SS.
 * After `presetn` alone the EPOCH shadow returns to 0, so software must write
-  the configuration again before the next core reset, or a later epoch can
-  repeat the one in use (see the interface specification, section 7).
+  the configuration again before the next core reset (interface
+  specification, section 7).
 * Five mutants survive (listed in `runs/R05-front-end-signoff.rst`) and two
-  APB bridge branches are not covered.
-* `ADDERS` is a parameter but only its default of 8 is built and tested.
+  APB bridge branches are not covered. `ADDERS` is a parameter but only its
+  default of 8 is built and tested.
 
 
 ## Building and checking
@@ -95,15 +101,20 @@ the Debian package `rumur`.
 | `make ci` | the test command of continuous integration (see below) |
 | `make test-model` | reference model tests (pytest) |
 | `make check-cases` | the committed case files equal what `model/gen_cases.py` writes |
-| `make front-LEVEL` | `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants` |
+| `make front-LEVEL` | `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | both Murphi models with rumur (outside CI) |
-| `make flow-are_lane-place` | lane synthesis, floorplan and placement (ORFS, 8 threads) |
-| `make top-place` | top synthesis, partition views and top placement |
+| `make flow-LEVEL-STAGE` | a partition's ORFS run up to STAGE (synth, floorplan, place, cts, route, final, gds, eco) |
+| `make top-STAGE` | the top's run up to STAGE (synth, views, floorplan, place, cts, route, final, gds) |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of each level, the own checks and the excerpts (hours) |
+| `make signoff-LEVEL` | the full sign-off of one level |
+| `make records` | excerpts of the sign-off runs into `runs/reports/` |
+| `make own-checks` | flat timing, clock report, hold-buffer and SLVT shares, scan shift, four-state reset |
 
-`make ci` runs the model tests, the case-file check, `signoff run --only
-lock,design,bench,mutants` at every level, `signoff run --early` at every level, the
-lane through global placement and the floorplan check on it, and the floorplan
-check on a bad input, which must fail.
+`make ci` runs the model tests, the case-file check, the four-state reset
+check and its failure case, `signoff run --only
+lock,design,bench,coverage,mutants` at every level, `signoff run --early` at
+every level, the lane through global placement and the floorplan check on it,
+and the floorplan check on a bad input, which must fail.
 
 `build/` holds every result and is not committed. A stage of the flow is run
 again when the content of its inputs changes.
