@@ -37,13 +37,18 @@ if {$step >= 4} {
 }
 
 # Parasitics: the final SPEF, an extraction of the routed wires, or an
-# estimate from the placement
+# estimate from the placement. An extraction goes through a SPEF file,
+# because timed straight after extract_parasitics the routed clock came out
+# 70 to 100 ps early against the final report's SPEF.
 set spef [file rootname $::env(STAGE_ODB)].spef
 if {[file exists $spef]} {
     read_spef $spef
 } elseif {$step >= 5} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $::env(STAGE_REPORT)].spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
