@@ -113,6 +113,16 @@ routed level its final cell area.
      - 0
      - 0
      - 6,172
+   * - R10
+     - are_top
+     - trial route on clock-tree views
+     - 13,141
+     - -82.4
+     - -287
+     - -5.4 / -14.6
+     - 0
+     - 0
+     - not recorded
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only
