@@ -123,6 +123,16 @@ routed level its final cell area.
      - 0
      - 0
      - not recorded
+   * - R11
+     - are_tracker
+     - routed, GDS, full sign-off (PASS)
+     - 19,011
+     - +10.4
+     - 0
+     - +47.0 / +15.6
+     - 0
+     - 0
+     - 3,103
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only

@@ -28,10 +28,10 @@ are_tracker,core_area_um2,5539.82
 are_tracker,die_area_um2,5869.91
 are_tracker,excepted_endpoints,0
 are_tracker,exceptions,2
-are_tracker,hold_slack_ns,0.012635
+are_tracker,hold_slack_ns,0.015571
 are_tracker,period_ns,1.176
-are_tracker,power_mw,17.325
-are_tracker,setup_slack_ns,0.00469
+are_tracker,power_mw,17.3246
+are_tracker,setup_slack_ns,0.010428
 are_tracker,synth_cells,19011
 are_tracker,timed_endpoints,11722
-are_tracker,wire_length_um,108202
+are_tracker,wire_length_um,108208
