@@ -133,6 +133,16 @@ routed level its final cell area.
      - 0
      - 0
      - 3,103
+   * - R12
+     - are_lane
+     - ECO on the routed database
+     - 39,939
+     - -1.0
+     - -1.0
+     - n/a / +10.7
+     - n/a
+     - 0
+     - not recorded
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only

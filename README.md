@@ -20,31 +20,32 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 The targets of the specification are listed below with what the runs measured,
 in the runs named (records in `runs/`). The routed figures are sign-off's
 (`signoff run`, extracted, at SS, TT and FF) on the RTL of 882da4c, which is
-frozen (see below). The tracker of R08 was built with the flow of cd0391b, the
-lane of R09 with that of 1ccc4ff (the grid change in 1ccc4ff leaves the lane's
-grid as it was). The bench figures come from the bench of c3ccddd. No level is
-signed off: every miss stands in `signoff/pending`, and the top has not been
-routed on the routed partitions' views.
+frozen (see below). The tracker of R11 and the lane of R09 were built with the
+flow of 1ccc4ff (whose grid change leaves the lane's grid as it was), and the
+bench figures come from the bench of c3ccddd. The tracker is signed off
+(SIGNOFF PASS, R11). The lane is not: its misses stand in `signoff/pending`.
+The top has been routed only in a trial on the partitions' clock-tree views
+(R10), and has no sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R08, R09 (bench in full sign-off) |
-| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R08, R09 |
-| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R08, R09 |
-| bench, every level, RTL and netlists | every run passes | 10 of 10 runs on RTL; gate level from four starts passes in lane and tracker | R08, R09 |
-| coverage, lines and branches | 90% | top 99.3/99.5% (R05), lane 100/100%, tracker 100/100% | R05, R08, R09 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18 (R05); lane 30, 19; tracker 28, 20 | R05, R08, R09 |
-| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | tracker +4.7 ps setup SS, +12.6 ps hold FF; lane -20.2 ps setup SS, -3.5 ps hold FF; top not routed on final views | R08, R09 |
+| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R09, R11 (bench in full sign-off) |
+| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R09, R11 |
+| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R09, R11 |
+| bench, every level, RTL and netlists | every run passes | 10 of 10 runs on RTL; gate level from four starts passes in lane and tracker; top netlist not run | R09, R11 |
+| coverage, lines and branches | 90% | top 99.3/99.5% (R05), lane 100/100%, tracker 100/100% | R05, R09, R11 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18 (R05); lane 30, 19; tracker 28, 20 | R05, R09, R11 |
+| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | tracker +10.4 ps setup SS, +15.6 ps hold FF; lane -20.2 ps setup SS, -3.5 ps hold FF (-1.0 ps and +10.7 ps after the ECO, R12); top trial -82.4 ps setup SS, -14.6 ps hold FF (flow extraction) | R09, R10, R11, R12 |
 | flat setup and hold across levels | no negative slack | not run (needs the routed top) | |
-| core insertion delay | at most 595 ps | tracker 233 ps, lane 285 ps at SS inside the partitions; top not measured | R08, R09 |
-| core skew, all levels | at most 100 ps | lane alone 106 ps, tracker 50.5 ps; flat clock report not run | R08, R09 |
-| hold buffers | under 10% of cell area | lane 8.54%, tracker 8.46% | R08, R09 |
-| SLVT share | at most 35% of cells | lane 12.5%, tracker 3.0% | R08, R09 |
-| static IR drop | 1% partition, 2% top | tracker 1.13%, lane 1.09% (VDD); top not measured | R08, R09 |
-| power, workload at 850 MHz | none (estimate) | lane 38.1 mW, tracker 17.3 mW, most of it in the register files' typical-only views | R08, R09 |
-| DRC, LVS | clean | lane and tracker clean; top not run | R08, R09 |
-| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,011, 13,141; placed and routed 55,248 and 23,687 | R04, R08, R09 |
-| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); lane 11,802 um2 and tracker 5,870 um2 meet their goals | R04, R08, R09 |
+| core insertion delay | at most 595 ps | tracker 233 ps, lane 285 ps at SS inside the partitions; top trial 600 ps at its latest sink | R09, R10, R11 |
+| core skew, all levels | at most 100 ps | lane alone 106 ps, tracker 49.5 ps; top trial 248 ps over all sinks (its own table); flat clock report not run | R09, R10, R11 |
+| hold buffers | under 10% of cell area | lane 8.54%, tracker 8.46%; top trial 30% of its own area | R09, R10, R11 |
+| SLVT share | at most 35% of cells | lane 12.5%, tracker 3.0% | R09, R11 |
+| static IR drop | 1% partition, 2% top | tracker 0.42% (1.13% before its grid change, R08), lane 1.09% (VDD); top not measured | R09, R11 |
+| power, workload at 850 MHz | none (estimate) | lane 38.1 mW, tracker 17.3 mW, most of it in the register files' typical-only views | R09, R11 |
+| DRC, LVS | clean | lane and tracker clean; top not run | R09, R11 |
+| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,011, 13,141; placed and routed 55,248 and 23,687 | R04, R09, R11 |
+| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); lane 11,802 um2 and tracker 5,870 um2 meet their goals | R04, R09, R11 |
 
 ## Status
 
@@ -59,19 +60,18 @@ the reference model and case generator; all RTL at full size; the top
 testbench; constraints, sign-off configurations and the flow of every level
 through GDS, with an ECO stage for the partitions; the lane and the tracker
 routed to GDS with 0 routing violations and judged by full sign-off runs;
-`make signoff` and the run excerpts.
+the tracker signed off (R11); `make signoff` and the run excerpts.
 
 Open (each miss of sign-off stands in `signoff/pending`):
 
-* The tracker's only miss was its static drop of 1.13% at the context
-  register file (R08). The grid now puts a second strap pair over that file
-  (1ccc4ff, 0.42% in a static trial); the tracker is being rebuilt with it.
 * The lane misses setup by 20.2 ps and hold by 3.5 ps after extraction, has
   182 slew misses on two high-fanout nets and a clock slew of 98 ps on 7
   flops, and its drop is 1.09% in a register-file pin channel (R09). The ECO
-  stage (`make flow-are_lane-eco`) repairs the first three on the routed
-  database and is not yet judged by sign-off; the drop needs finer straps
-  over the pin channels and a rebuilt lane.
+  stage (`make flow-are_lane-eco`) brought setup to -1.0 ps, hold to
+  +10.7 ps and the slew misses to 2 (R12, sign-off's timing and electrical
+  checks only); the lane's sign-off configuration still names the routed
+  database without the ECO. The clock slew is not repaired, and the drop
+  needs finer straps over the pin channels and a rebuilt lane.
 * The lane's own skew is 106 ps, over the 30 ps share of a partition and the
   100 ps of all levels: its 16 gated branches are balanced only coarsely.
 * The top has been taken through clock tree and route only in a trial on
