@@ -844,16 +844,16 @@ flat, must be at most 100 ps. The plan is given below.
      - Measured
    * - top trunk, ``clk`` pin to partition clock pins
      - about 300 ps
-     - to be measured
+     - 158 to 260 ps (R10, trial)
    * - partition tree, clock pin to sinks
      - about 250 ps
-     - to be measured
+     - lane 285 ps, tracker 233 ps (R09, R11)
    * - top sinks, balanced to partition sinks
      - about 550 ps
-     - to be measured
+     - 352 to 600 ps (R10, trial)
    * - latest sink (550 ps plus half the in-partition skew)
      - 565 ps
-     - to be measured
+     - 600 ps (R10, trial)
 
 The skew of 100 ps is shared as below.
 
@@ -1030,9 +1030,9 @@ resized from the partitions' areas at 54% utilization (section 11.4).
      - R04
    * - power of the sustained workload
      - 27 mW in macros
-     - not measured yet
-     -
+     - lane 38.1 mW (24.8 in macros), tracker 17.3 mW (12.4 in macros), estimates
+     - R09, R11
    * - static IR drop, partition and top
      - 7 mV, 14 mV
-     - not measured yet
-     -
+     - lane 7.65 mV, tracker 2.97 mV; top not measured
+     - R09, R11
