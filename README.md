@@ -79,6 +79,8 @@ Open (each miss of sign-off stands in `signoff/pending`):
   partitions' views, its sign-off, flat timing across the levels and the flat
   clock report have not been run. The trial's detailed route took 2.4 hours
   on 4 threads and left hold misses of up to 160 ps at SS.
+* CI took about 27 minutes from a clean clone (coverage now runs in it) while
+  other runs loaded the machine, against an aim of 20.
 * After `presetn` alone the EPOCH shadow returns to 0, so software must write
   the configuration again before the next core reset (interface
   specification, section 7).
