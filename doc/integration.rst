@@ -557,6 +557,11 @@ net beside it on M9, and each bump row runs between a VDD and a VSS strap on
 M8. A partition's IR run is fed at its M5 supply pins, as the sign-off
 does for a hardened block, and its drop adds to the top's drop at those pins.
 
+Of the 3% per rail, each partition may drop 0.6% and the top 2.4%
+(*kitale-are specification*, section 13). The partitions measured 0.341%
+(lane, run R15) and 0.42% (tracker, run R11) at the TT corner with 1.5 mW per
+macro; the top's share is what is left after 0.6%.
+
 
 6. Hand-off views
 =================

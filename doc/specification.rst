@@ -891,12 +891,17 @@ regions above and below the tracker), and an M8 and M9 mesh over the whole
 die. Via stacks join M8 to the partitions' M5 straps and to the top's own.
 
 The static IR drop may be at most 3% per rail. Because the drops of the two
-levels add, the share is 1% inside a partition and 2% at the top. At the TT
-supply of 0.70 V these are 7 mV and 14 mV. Each macro is taken at 1.5 mW,
-which is 6 mW per lane and 3 mW in the tracker. The feed points are the
-assumed bump map in *kitale-are integration notes*, section 5. The widths and
-pitches of the straps are set by the grid scripts and checked against these
-shares.
+levels add, the share is 0.6% inside a partition and 2.4% at the top. At the
+TT supply of 0.70 V these are 4.2 mV and 16.8 mV. The split follows the
+measured partition drops: the lane's grid with strap pairs at the rail ends
+drops 0.341% (run R15) and the tracker's 0.42% (run R11), so 0.6% keeps
+about 0.2% of margin in each partition and gives the rest to the top, whose
+drop is the larger (3.45% VDD and 3.52% VSS in the trial of run R16). The
+first split, 1% and 2%, was set before any partition was measured. Each
+macro is taken at 1.5 mW, which is 6 mW per lane and 3 mW in the tracker. The
+feed points are the assumed bump map in *kitale-are integration notes*,
+section 5. The widths and pitches of the straps are set by the grid scripts
+and checked against these shares.
 
 
 14. Protocol model check

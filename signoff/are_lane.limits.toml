@@ -4,7 +4,7 @@ kit  = "asap7"
 cells = 48000                        # twice the lane's estimate of 24000 cells
 
 [limits]
-ir_drop_pct = 1.0                    # the partition's share of 3% per rail; the top takes 2%
+ir_drop_pct = 0.6                    # the partition's share of 3% per rail; the top takes 2.4%
 
 [routing]
 top_layer        = "M5"              # partitions route on M1 to M5
@@ -25,3 +25,8 @@ name           = ["clk"]
 modes          = ["func"]
 period_ns      = 1.176               # core at 850 MHz
 uncertainty_ns = [0.010, 0.035]
+
+# Outline
+[[goal]]
+figure = "die_area_um2"            # 132.462 x 89.1 um, the lane's outline at 54% utilization, frozen with the RTL
+max    = 11802.4

@@ -55,12 +55,3 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# ============================================================================
-# Outline
-# ============================================================================
-# The outline frozen with the RTL: 132.462 x 89.1 um, from the partitions' areas at 54 %
-# utilization (specification, section 11.4)
-
-[[goal]]
-figure = "die_area_um2"
-max    = 11802.4

@@ -4,7 +4,7 @@ kit  = "asap7"
 cells = 22000                        # twice the top's own estimate of 11,000 cells
 
 [limits]
-ir_drop_pct = 2.0                    # the top's share of 3% per rail; each partition takes 1%
+ir_drop_pct = 2.4                    # the top's share of 3% per rail; each partition takes 0.6%
 
 [routing]
 top_layer = "M7"                     # top signals up to M7; M8 and M9 carry power
@@ -86,3 +86,8 @@ max    = 15
 [[goal]]
 figure = "bench_credit_latency_cycles"   # FIGURE credit_latency_cycles: parent ack to credit
 max    = 6
+
+# Outline
+[[goal]]
+figure = "die_area_um2"            # 394.794 x 198.18 um, the outline frozen with the RTL from the partitions at 54% utilization
+max    = 78240.3

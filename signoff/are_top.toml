@@ -143,12 +143,3 @@ module = "are_trk_counters"
 text   = ["if (addr_q[3:0] < 4'(COUNTERS)) begin", "end else if (addr_q == ADDR_FAILED) begin"]
 reason = "the register bridge sends the tracker only the read indices 0 to 2 (STATE_LO, STATE_HI, FAILED) and 16 to 27 (the counters), so the read decode never falls through to its default"
 
-# ============================================================================
-# Outline
-# ============================================================================
-# The outline frozen with the RTL: 394.794 x 198.18 um, from the partitions' areas at 54 %
-# utilization (specification, section 11.4)
-
-[[goal]]
-figure = "die_area_um2"
-max    = 78240.3

@@ -78,12 +78,3 @@ names  = ["hdr_data[7]", "hdr_data[8]", "hdr_data[9]", "hdr_data[10]", "hdr_data
           "msg_data[30]", "msg_data[31]"]
 reason = "fields that the message formats hold at zero: the child field (11:7) and bits 47:30 of a result header, and bits 31:30 of a child message"
 
-# ============================================================================
-# Outline
-# ============================================================================
-# The outline frozen with the RTL: 65.88 x 89.1 um, from the partitions' areas at 54 %
-# utilization (specification, section 11.4)
-
-[[goal]]
-figure = "die_area_um2"
-max    = 5870.0

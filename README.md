@@ -48,7 +48,7 @@ table are from their older flows until a new sign-off run replaces them.
 | core skew, all levels (own flat clock report) | at most 100 ps | 177.9 ps SS, 147.8 ps TT, 141.7 ps FF over 18,738 core sinks; lane alone 108 ps, tracker 47 ps, top 176 ps | R13 (`runs/reports/flat_clocks.txt`) |
 | hold buffers (own check) | under 10% of cell area | lane 8.55%, tracker 8.46%, top 23.84% | R11, R12, R13 (`runs/reports/cell_shares.txt`) |
 | SLVT share (own check) | at most 35% of cells | lane 12.81%, tracker 3.01%, top 0% | R11, R12, R13 |
-| static IR drop | 1% partition, 2% top | tracker 0.42%, lane 1.09% (VDD) in R12 and 0.34% on the R15 rebuild before its ECO, top 3.71% VDD and 5.25% VSS | R11, R12, R13, R15 |
+| static IR drop | 0.6% partition, 2.4% top | tracker 0.42%, lane 1.09% (VDD) in R12 and 0.34% on the R15 rebuild before its ECO, top 3.71% VDD and 5.25% VSS | R11, R12, R13, R15 |
 | power, workload at 850 MHz | none (estimate) | lane 38.1 mW, tracker 17.3 mW, top 25.1 mW, most of it in the register files' typical-only views | R11, R12, R13 |
 | DRC, LVS | clean | lane and tracker clean; top LVS clean, DRC fails M6.W.2 on the grid's via stacks | R11, R12, R13 |
 | scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists | R13 (`runs/reports/scan_and_reset.txt`) |
