@@ -106,6 +106,14 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/repair_place.tcl
 
+# Few cells in the bands west and east of the register files, whose nets
+# into the pin channels would run round the macros' north ends. A strip
+# along the side edge and a gap under the macros' north ends stay open.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/are_lane/band_blockage.tcl
+export PRE_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/are_lane/band_release.tcl
+export LANE_BAND_STRIP              = 9
+export LANE_BAND_GAP                = 9
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -117,13 +125,21 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/are_lane/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC            = $(SDC_FILE)
 
+# Hold margin of scan hops, flop to flop inside the lane; every other path
+# keeps HOLD_SLACK_MARGIN (port_hold.tcl)
+export LANE_SCAN_HOLD_MARGIN = 10
+export LANE_PORT_HOLD_TCL    = $(PROJECT_ROOT)/flow/are_lane/port_hold.tcl
+
 # ============================================================================
 # Routing
 # ============================================================================
 
-# Stock layer adjustment. Global route repairs setup and hold again on its
-# own parasitics before the detailed route, and antennas are repaired there.
+# Stock layer adjustment. Global route repairs setup and hold on its own
+# parasitics, with margins, and once more after the reroute of what the
+# first round changed. Antennas are repaired there too.
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/are_lane/grt_margins.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/are_lane/grt_repair.tcl
 
 # ============================================================================
 # Finishing

@@ -90,4 +90,14 @@ foreach sink $sinks {
 }
 utl::info FLW 982 "post_cts: $moved far clock pins moved to a nearer leaf, $left left"
 
+# The partition's own steps at the scan-hop margin, then the ports' margin
+# on the rest
+set port_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(LANE_SCAN_HOLD_MARGIN)
 source [file join [file dirname [info script]] .. common post_cts.tcl]
+set ::env(HOLD_SLACK_MARGIN) $port_hold_margin
+
+source $::env(LANE_PORT_HOLD_TCL)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
