@@ -95,6 +95,7 @@ export PDN_TCL            = $(FLOW_TOP)/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TOP)/channel_density.tcl
 export TOP_MOUTH_DENSITY            = 0.5
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_TOP)/scan_stitch.tcl
+export TOP_PORT_BUFFER              = BUFx2_ASAP7_75t_R
 
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1

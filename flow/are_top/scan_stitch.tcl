@@ -139,7 +139,18 @@ proc stitch {block port path} {
         set net [output_net $block $inst]
     }
 
-    # The RTL ties the top's scan outputs low; the tie goes once unloaded
+    # The chain is stitched after the ports were buffered, so the last
+    # stage reaches scan_out through a port buffer of its own, placed at
+    # the flop. The RTL ties the top's scan outputs low; the tie goes once
+    # unloaded.
+    set last [lindex $path end 0]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_PORT_BUFFER)] "scan_out_buffer_$port"]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_net_$port"]
+    [$buffer findITerm Y] connect $net
+
     set scan_out [$block findBTerm "scan_out\[$port\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
@@ -179,3 +190,6 @@ foreach {clock first chains} {clk 20 4 pclk 24 1} {
         stitch $block [expr {$first + $chain}] [gated_order $band $strip]
     }
 }
+
+# Supplies of the port buffers
+global_connect
