@@ -825,6 +825,14 @@ The effect of each reset alone at the ports is given below.
 Beats, results and acknowledgements that carry the epoch from before a core
 reset are stale afterwards, and the engine's messages carry the new epoch.
 
+Delivery across a core reset is at most once. A result or message that was
+transferred before the reset is never sent again, either as itself or as a
+replay, and one that had not been transferred when the reset took hold is
+lost with the sums and bitmaps behind it. Slots that were OPEN or COMPLETE
+start again as FREE at sequence 0 in the new epoch, and the children drop
+what they hold of the old epoch (section 10), so the data of an interrupted
+sequence is not reduced again.
+
 
 9. Requests that meet
 =====================
@@ -891,6 +899,11 @@ that the order is free.
      - The completion wins and the expiry is dropped.
    * - Opening beat and FREE expiry of one slot in the same cycle
      - The opening wins, the expiry is dropped and no credit is sent.
+   * - Opening beat and a credit of the same slot that is still waiting
+     - A credit still waiting when the core handles the beat is not sent.
+       The order is free for a credit that leaves within a few cycles of
+       the beat's transfer. Such a credit names the sequence that the beat
+       carries and is harmless (section 3.5).
    * - Expiries of several slots together
      - Served one at a time, in free order.
    * - Credits and resend requests waiting together

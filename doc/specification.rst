@@ -100,11 +100,14 @@ The units of each level are listed below.
      - ``are_clock_gate`` (wraps ``ICGx1_ASAP7_75t_R``), ``are_sync``
        (two-flop synchronizer)
 
-The lane has one parameter, ``ADDERS``, the number of FP32 adders, with legal
-values 4 to 8. It is 8, one adder per element of the lane's slice, because the
-throughput needs one beat per cycle. At 4 a beat would take two cycles and
-the rate would halve. If the first synthesis of the lane is far from 24,000
-cells at 8 adders, the size estimate is corrected and the adders stay.
+The lane has one parameter, ``ADDERS``, the number of FP32 adders. The
+requirements accept 4 to 8, and the lane has 8, one adder per element of its
+slice, because the throughput needs one beat per cycle. At 4 a beat would
+need two cycles and the rate would halve, but the pipeline has no second
+pass over a beat, so only 8 is built and tested. A simulation of a copy set
+to 4 left elements 4 to 7 without an adder and did not halve the rate. If
+the first synthesis of the lane is far from 24,000 cells at 8 adders, the
+size estimate is corrected and the adders stay.
 
 Each level has a sign-off configuration named after it, and the partitions
 are run before the top.

@@ -94,6 +94,8 @@ class Runner:
         self.finished = False
         self.beats = 0
         self.window = None
+        self.detached = []
+        self.detached_ok = False
 
     # ------------------------------------------------------------------------
     # Ports
@@ -241,11 +243,22 @@ class Runner:
         if not command.flags & g.ANY_PSLVERR:
             if error != bool(command.flags & g.PSLVERR):
                 raise CaseError(f"line {command.line}: pslverr {int(error)}")
+        if write and command.flags & g.NOWAIT:
+            self.detached_ok = okay
         if not write and not (error and command.flags & g.ANY_PSLVERR):
             mask = command.hdr & 0xFFFFFFFF
-            if (data ^ command.arg1) & mask:
+            expected = command.arg1
+            if command.flags & g.OUTCOME and not self.detached_ok:
+                expected = command.data & 0xFFFFFFFF
+            if (data ^ expected) & mask:
                 raise CaseError(f"line {command.line}: read {command.arg0:#x} gave {data:#x}, "
-                                f"expected {command.arg1:#x}")
+                                f"expected {expected:#x}")
+
+    def step_detached(self):
+        while self.detached and self.detached[0][0] <= self.cycle:
+            _, command = self.detached.pop(0)
+            self.apb(command, command.op == g.APB_WRITE)
+            self.set_tag(command.tag)
 
     def sync_done(self, conditions):
         if conditions & g.SYNC_CTB and (self.ctb_queue or self.idle_ctb):
@@ -348,8 +361,14 @@ class Runner:
         elif op == g.SYNC:
             self.blocked = ("sync", command, self.cycle + (command.arg1 or 20000))
             return
+        elif op in (g.APB_WRITE, g.APB_READ) and command.flags & g.NOWAIT:
+            start = max([self.cycle] + [due for due, _ in self.detached])
+            self.detached.append((start + APB_CYCLES, command))
+            self.pc += 1
+            return
         elif op in (g.APB_WRITE, g.APB_READ):
-            self.busy_until = self.cycle + APB_CYCLES
+            start = max([self.cycle] + [due for due, _ in self.detached])
+            self.busy_until = start + APB_CYCLES
             self.blocked = ("busy", command)
             return
         elif op == g.APB_POLL:
@@ -387,7 +406,7 @@ class Runner:
     def step_end(self, command, rest):
         phase, limit = rest
         if phase == "drain":
-            if self.sync_done(g.SYNC_ALL):
+            if self.sync_done(g.SYNC_ALL) and not self.detached:
                 self.blocked = ("end", command, "quiet", self.cycle + (command.arg1 or 64))
             elif self.cycle > limit:
                 missing = [e.command.line for e in self.expected_results + self.expected_messages
@@ -411,6 +430,7 @@ class Runner:
             if self.reset_until is not None and self.cycle >= self.reset_until:
                 self.reset_until = None
                 self.engine.core_reset_release()
+            self.step_detached()
             self.step_script()
             self.drive()
             self.timers()

@@ -46,6 +46,8 @@ ONCE          = 1 << 8
 HOLD_ACCESS   = 1 << 9
 RANDOM        = 1 << 10
 BACK_TO_BACK  = 1 << 11
+OUTCOME       = 1 << 12
+CREDITS_FIRST = 1 << 13
 
 SYNC_CTB      = 1 << 0
 SYNC_ACK      = 1 << 1
@@ -200,6 +202,11 @@ class Case:
             raise RuntimeError(f"{self.name}: back-to-back transfer must follow a write or read "
                                "directly, without a gate or expectations")
 
+    def apb_read_outcome(self, address, carried_out, refused, note=None):
+        """A read after a detached write: carried_out if that write ended without pslverr."""
+        self.command(APB_READ, note, flags=OUTCOME, arg0=address, arg1=carried_out,
+                     hdr=0xFFFFFFFF, data=refused)
+
     def apb_poll(self, address, value, mask=0xFFFFFFFF, reads=0, note=None):
         self.command(APB_POLL, note, arg0=address, arg1=value, hdr=reads << 32 | mask)
 
@@ -274,10 +281,10 @@ class Case:
         if ack:
             self.ack(slot, measure=measure)
 
-    def timeout(self):
+    def timeout(self, flags=0):
         """One TIMEOUT of the model's timers; FREE-slot repeats of a credit get no line."""
         self.engine.advance(self.engine.config.timeout)
-        self.lines += self._expectations(skip_repeats=True)
+        self.lines += self._expectations(flags, skip_repeats=True)
 
     def clear_failed(self, mask):
         self.apb_write(m.REG_FAILED, mask, note=f"FAILED clear {mask:#010x}")
@@ -890,6 +897,69 @@ def run_core_reset():
     case.send(2, 0, 0, data(2, 0, 0), seq=0, epoch=epoch, gate=0)
     case.sync()
     case.read_counters(("accepted", "stale", "results", "credits", "acks", "bad_acks"))
+
+    # The script goes on while the write is under way, so rst_n falls at each point
+    # of its handshake. A write that ends without pslverr must survive the reset,
+    # and a refused one must leave CHILD_MASK as it was.
+    case.mark("detached CHILD_MASK writes with rst_n falling during their handshake")
+    mask = case.engine.config.child_mask
+    for step in range(10):
+        value = 0x00010000 << step | mask
+        chained = step % 2 == 1
+        if chained:
+            case.apb_read(m.REG_TIMEOUT, flags=NOWAIT | ANY_PSLVERR, note="detached read")
+        flags = NOWAIT | ANY_PSLVERR | (BACK_TO_BACK if chained else 0)
+        case.apb_write(m.REG_CHILD_MASK, value, flags=flags, model=False, note="detached write")
+        case.wait(6 * step)
+        case.core_reset(36)
+        case.apb_read_outcome(m.REG_CHILD_MASK, value, mask, note="written in full or not at all")
+        case.apb_write(m.REG_CHILD_MASK, mask)
+        case.sync(SYNC_MESSAGES, settle=0)
+
+    # One credit of the reset sits in the output register, eight in the credit queue
+    # and the rest in the tracker while cmsg_ready is low. Slot 3 opens once its
+    # credit is queued, and its resend request must leave after all 32 credits.
+    case.mark("credits of a core reset and a resend request waiting together")
+    case.configure(timeout=300)
+    case.cmsg_ready(1, 0, note="cmsg_ready low until further notice")
+    case.core_reset(36)
+    case.wait(300)
+    for beat in range(m.BEATS):
+        case.send(3, beat, 0, data(3, beat, 0), gate=0)
+    case.timeout(flags=CREDITS_FIRST)
+    case.sync(SYNC_CTB)
+    case.wait(400)
+    case.cmsg_ready(0, note="cmsg_ready high")
+    request = case.resend_tag[(3, 1)]
+    for beat in range(m.BEATS):
+        case.send(3, beat, 1, data(3, beat, 1), gate=request if beat == 0 else 0)
+    case.ack(3)
+    case.configure(timeout=0)
+    case.sync()
+
+    # Slots 14 to 17 have delivered their results and wait for acks, and slots 18 to
+    # 25 are being filled when rst_n falls. Nothing of the old epoch may leave after
+    # the reset, not even as a replay, although the timers run for three TIMEOUTs.
+    case.mark("delivery across a core reset is at most once")
+    case.configure(timeout=400)
+    for slot in range(10, 14):
+        case.use(slot, [0, 1], data)
+    for slot in range(14, 18):
+        case.use(slot, [0, 1], data, ack=False)
+    case.sync()
+    for beat in range(m.BEATS):
+        for slot in range(18, 26):
+            for child in (0, 1):
+                case.send(slot, beat, child, data(slot, beat, child))
+    case.wait(44)
+    case.core_reset(36, note="rst_n low with beats and results in flight")
+    case.wait(1200)
+    case.read_counters(("accepted", "results", "replays", "timeouts"))
+    case.read_states()
+    for slot in range(10, 26):
+        case.use(slot, [0, 1], data)
+    case.configure(timeout=0)
+    case.sync()
     case.end()
     return case
 
@@ -932,13 +1002,51 @@ def run_apb_reset():
     case.sync()
     case.read_counters(("accepted", "stray", "results", "acks", "bad_acks"))
 
-    # Every write copies the whole configuration, so the epoch goes first.
     case.mark("configuration written again, then used")
     case.apb_write(m.REG_EPOCH, case.engine.config.epoch, note="EPOCH")
     case.configure(timeout=0, replay_limit=5, child_mask=0x00000009)
     for slot in range(0, m.SLOTS, 5):
         case.use(slot, [0, 3], data)
     case.sync()
+
+    # Software reads the four registers back from the core and writes them again with
+    # traffic running. The next core reset must then load them all, and the epoch
+    # must move on from the one in use.
+    case.mark("presetn alone, configuration restored from the core, then a core reset")
+    case.configure(timeout=0x001234, replay_limit=6, child_mask=0x00000018)
+    case.apb_write(m.REG_EPOCH, 0x9, note="EPOCH 9")
+    case.sync()
+    for slot in range(1, m.SLOTS, 3):
+        case.use(slot, [3, 4], data)
+    case.engine.apb_reset()
+    case.command(APB_RESET, "presetn low 12 cycles, script goes on", flags=NOWAIT, arg0=12)
+    kept = {}
+    for register in (m.REG_EPOCH, m.REG_CHILD_MASK, m.REG_TIMEOUT, m.REG_REPLAY_LIMIT):
+        kept[register], _ = case.engine.apb_read(register)
+        case.apb_read(register, note="core value read back")
+    for register, value in kept.items():
+        case.apb_write(register, value, note="written again")
+    case.sync()
+    case.core_reset(40, note="rst_n low 40 cycles")
+    case.apb_read(m.REG_EPOCH, note="EPOCH 10")
+    case.apb_read(m.REG_CHILD_MASK)
+    case.apb_read(m.REG_TIMEOUT)
+    case.apb_read(m.REG_REPLAY_LIMIT)
+    for slot in range(0, m.SLOTS, 4):
+        case.use(slot, [4, 3], data)
+    case.sync()
+
+    # Without the rewrite the reset values return, and the epoch after the reset is
+    # 1 whatever was in use.
+    case.mark("presetn alone without the rewrite, then a core reset")
+    case.engine.apb_reset()
+    case.command(APB_RESET, "presetn low 12 cycles", arg0=12)
+    case.apb_read(m.REG_EPOCH, note="core still at EPOCH 10")
+    case.core_reset(40, note="rst_n low 40 cycles")
+    case.apb_read(m.REG_EPOCH, note="EPOCH 1")
+    case.apb_read(m.REG_CHILD_MASK, note="reset value")
+    case.apb_read(m.REG_TIMEOUT, note="reset value")
+    case.apb_read(m.REG_REPLAY_LIMIT, note="reset value")
     case.end()
     return case
 
@@ -1065,6 +1173,26 @@ def run_replay_limit():
     for slot in range(m.SLOTS):
         case.use(slot, [0, 1], data)
     case.sync()
+
+    # Expiries of all 32 slots wait together, so their pseudo-beats run out of result
+    # entries and are injected with gaps. Every replay header carries its count, which
+    # must rise by one per expiry whatever the spacing of the pseudo-beats.
+    case.mark("every slot replayed up to limit 7 while res_ready is random")
+    case.configure(child_mask=0x00000001)
+    for slot in range(m.SLOTS):
+        case.use(slot, [0], data, ack=False)
+    case.sync()
+    case.res_ready(45000, 2, flags=RANDOM, note="res_ready low with probability 0.69")
+    case.configure(timeout=150, replay_limit=7)
+    for _ in range(7):
+        case.timeout()
+    case.sync(SYNC_RESULTS, limit=60000)
+    case.res_ready(0)
+    case.apb_poll(m.REG_FAILED, 0xFFFFFFFF, reads=2000, note="all slots FAILED")
+    case.configure(timeout=0)
+    case.read_counters(("results", "replays", "timeouts"))
+    case.clear_failed(0xFFFFFFFF)
+    case.sync(SYNC_MESSAGES)
     case.end()
     return case
 

@@ -696,6 +696,8 @@ def corrupt(text, predicate, change):
      "SYNC limit"),
     ("replay_limit", lambda l: "// result s12 b0 q0" in l,
      lambda l: ("0" if l[0] != "0" else "1") + l[1:], "data differs"),
+    ("core_reset", lambda l: l.endswith("// written in full or not at all"),
+     lambda l: l.replace("3_0000ffffffff", "7_0000ffffffff", 1), "read 0x4 gave"),
 ])
 def test_runner_fails_on_a_bad_script(generated, name, predicate, change, message):
     text = corrupt(generated[name], predicate, change)

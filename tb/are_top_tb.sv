@@ -32,18 +32,20 @@ module are_top_tb;
   localparam logic [7:0] OP_MARK          = 8'h10;
   localparam logic [7:0] OP_LAST          = 8'h10;
 
-  localparam int F_MEASURE      = 0;
-  localparam int F_WINDOW_START = 1;
-  localparam int F_WINDOW_END   = 2;
-  localparam int F_TO_ACK       = 3;
-  localparam int F_OPTIONAL     = 4;
-  localparam int F_PSLVERR      = 5;
-  localparam int F_ANY_PSLVERR  = 6;
-  localparam int F_NOWAIT       = 7;
-  localparam int F_ONCE         = 8;
-  localparam int F_HOLD_ACCESS  = 9;
-  localparam int F_RANDOM       = 10;
-  localparam int F_BACK_TO_BACK = 11;
+  localparam int F_MEASURE       = 0;
+  localparam int F_WINDOW_START  = 1;
+  localparam int F_WINDOW_END    = 2;
+  localparam int F_TO_ACK        = 3;
+  localparam int F_OPTIONAL      = 4;
+  localparam int F_PSLVERR       = 5;
+  localparam int F_ANY_PSLVERR   = 6;
+  localparam int F_NOWAIT        = 7;
+  localparam int F_ONCE          = 8;
+  localparam int F_HOLD_ACCESS   = 9;
+  localparam int F_RANDOM        = 10;
+  localparam int F_BACK_TO_BACK  = 11;
+  localparam int F_OUTCOME       = 12;
+  localparam int F_CREDITS_FIRST = 13;
 
   // Limits of the bench
   localparam longint RESET_ENTRY_CYCLES  = 6;
@@ -320,6 +322,18 @@ module are_top_tb;
   longint send_edge [bit [20:0]];
   longint ack_edge  [0:31];
 
+  // Result order: first results by the file order of their lines, which is the
+  // order in which their completing beats are transferred, and the beats of
+  // one replay 0 to 3
+  int          first_result_line = -1;
+  logic [47:0] replay_last       [0:31];
+  bit          replay_last_valid [0:31];
+
+  // Results expected when a core reset starts, and those still unmet when it
+  // has taken hold
+  longint results_before_reset = 0;
+  int     results_waived       = 0;
+
   function automatic void open_result(int i);
     bit [47:0] hdr  = hdr_of(i);
     int        tail = result_tail.exists(hdr) ? result_tail[hdr] : 0;
@@ -382,12 +396,14 @@ module are_top_tb;
 
   // Expectations still open when a core reset starts may go unmet
   function automatic void waive_open_lines();
+    results_waived = 0;
     for (int i = 0; i < script_lines; i++) begin
       if (line_state[i] == LINE_OPEN && !line_waived[i]) begin
         if (!flag(i, F_OPTIONAL)) begin
-          if (op_of(i) == OP_EXPECT_RESULT)
+          if (op_of(i) == OP_EXPECT_RESULT) begin
             results_required--;
-          else
+            results_waived++;
+          end else
             messages_required--;
         end
         line_waived[i] = 1;
@@ -395,10 +411,19 @@ module are_top_tb;
     end
   endfunction
 
+  // Waived results that have not left by now are lost, and one that leaves
+  // later has no line left to match and fails the run.
   function automatic void remove_waived_lines();
-    for (int i = 0; i < script_lines; i++)
-      if (line_state[i] == LINE_OPEN && line_waived[i])
+    int lost = 0;
+    for (int i = 0; i < script_lines; i++) begin
+      if (line_state[i] == LINE_OPEN && line_waived[i]) begin
         line_state[i] = LINE_REMOVED;
+        if (op_of(i) == OP_EXPECT_RESULT && !flag(i, F_OPTIONAL))
+          lost++;
+      end
+    end
+    $display("core reset at cycle %0d: %0d results transferred before it, %0d more expected, %0d of them transferred as it took hold, %0d never",
+             core_fall, results_before_reset, results_waived, results_waived - lost, lost);
   endfunction
 
   function automatic void list_missing();
@@ -539,6 +564,12 @@ module are_top_tb;
   logic [31:0] apb_result_rdata      = '0;
   logic        apb_result_error      = 1'b0;
   int          line_request[SCRIPT_DEPTH];
+
+  // Accesses that the script does not wait for, checked as they complete
+  int          apb_detached [$];
+  bit          detached_write_ok    = 0;
+  int          detached_carried_out = 0;
+  int          detached_refused     = 0;
 
   int          preset_request_count  = 0;
   int          preset_start_count    = 0;
@@ -687,6 +718,36 @@ module are_top_tb;
     ack_current = -1;
   endfunction
 
+  function automatic void check_result_order(int i);
+    bit [4:0] slot = res_hdr[4:0];
+    if (!res_hdr[22]) begin
+      if (i < first_result_line)
+        fail($sformatf("result (line %0d) left after one whose beat was transferred later (line %0d): %s",
+                       i, first_result_line, result_text(res_hdr)));
+      else
+        first_result_line = i;
+    end else begin
+      if (res_hdr[6:5] != 2'd0 &&
+          !(replay_last_valid[slot] && replay_last[slot][6:5] == res_hdr[6:5] - 2'd1 &&
+            replay_last[slot][25:12] == res_hdr[25:12]))
+        fail($sformatf("replayed beat out of order: %s", result_text(res_hdr)));
+      replay_last[slot]       = res_hdr;
+      replay_last_valid[slot] = 1;
+    end
+  endfunction
+
+  // A resend request marked so must leave after every credit expected before it
+  function automatic void check_credits_first(int i);
+    for (int j = 0; j < i; j++) begin
+      if (op_of(j) == OP_EXPECT_CMSG && line_state[j] == LINE_OPEN && required(j)) begin
+        logic [31:0] waiting = arg0_of(j);
+        if (waiting[1:0] == 2'd1)
+          fail($sformatf("resend request (line %0d) left ahead of a waiting credit (line %0d): %s",
+                         i, j, message_text(waiting)));
+      end
+    end
+  endfunction
+
   function automatic void observe_results();
     if (res_held && rst_n) begin
       if (!res_valid)
@@ -717,6 +778,7 @@ module are_top_tb;
       else begin
         logic [511:0] expected = data_of(i);
         set_tag(i);
+        check_result_order(i);
         if (res_data != expected) begin
           int differing = 0;
           int first     = -1;
@@ -785,6 +847,8 @@ module are_top_tb;
 
       if (i >= 0) begin
         set_tag(i);
+        if (flag(i, F_CREDITS_FIRST))
+          check_credits_first(i);
         if (flag(i, F_MEASURE)) begin
           if (!credit || ack_edge[slot] < 0)
             fail($sformatf("measured message without a measured ack: %s", message_text(cmsg_data)));
@@ -828,6 +892,7 @@ module are_top_tb;
     core_fall   = cycle;
     core_rise   = NEVER;
     core_left   = (cycles < 1) ? 1 : cycles;
+    results_before_reset = counted[0] + counted[1];
     for (int c = 0; c < COUNTED; c++)
       counted[c] = 0;
     ctb_queue.delete();
@@ -841,6 +906,7 @@ module are_top_tb;
     waive_at = cycle + RESET_ENTRY_CYCLES;
     for (int s = 0; s < 32; s++) begin
       credit_last_valid[s] = 0;
+      replay_last_valid[s] = 0;
       ack_edge[s]          = -1;
     end
   endfunction
@@ -901,10 +967,36 @@ module are_top_tb;
     if (!any_error && apb_result_error != error)
       fail($sformatf("%s: pslverr %0d, expected %0d", what, apb_result_error, error));
     if (op_of(i) == OP_APB_READ && !(any_error && apb_result_error)) begin
-      logic [47:0] hdr  = hdr_of(i);
-      logic [31:0] mask = hdr[31:0];
-      if ((apb_result_rdata & mask) != (arg1_of(i) & mask))
-        fail($sformatf("%s: prdata %h, expected %h under mask %h", what, apb_result_rdata, arg1_of(i), mask));
+      logic [47:0]  hdr      = hdr_of(i);
+      logic [31:0]  mask     = hdr[31:0];
+      logic [511:0] data     = data_of(i);
+      logic [31:0]  expected = arg1_of(i);
+      if (flag(i, F_OUTCOME) && !detached_write_ok)
+        expected = data[31:0];
+      if ((apb_result_rdata & mask) != (expected & mask))
+        fail($sformatf("%s: prdata %h, expected %h under mask %h", what, apb_result_rdata, expected, mask));
+    end
+  endfunction
+
+  // A detached write that was refused must have left no trace, which the
+  // OUTCOME read after it checks.
+  function automatic void check_detached();
+    while (apb_detached.size() > 0 && apb_done_count >= line_request[apb_detached[0]]) begin
+      int i = apb_detached.pop_front();
+      apb_result_rdata = apb_done_rdata[line_request[i]];
+      apb_result_error = apb_done_error[line_request[i]];
+      apb_accesses++;
+      check_apb_result(i);
+      if (op_of(i) == OP_APB_WRITE) begin
+        detached_write_ok = !apb_result_error;
+        if (apb_result_error)
+          detached_refused++;
+        else
+          detached_carried_out++;
+      end
+      if (verbose)
+        $display("cycle %0d: detached APB line %0d done, pslverr %0d", cycle, i, apb_result_error);
+      set_tag(i);
     end
   endfunction
 
@@ -948,11 +1040,19 @@ module are_top_tb;
         if (arg0_of(i) == 32'h000 && arg1_of(i)[1])
           counters_comparable = 0;
         request_script_apb(i);
+        if (flag(i, F_NOWAIT)) begin
+          apb_detached.push_back(i);
+          return 1;
+        end
         waiting = WAIT_APB;
         return 0;
       end
       OP_APB_READ: begin
         request_script_apb(i);
+        if (flag(i, F_NOWAIT)) begin
+          apb_detached.push_back(i);
+          return 1;
+        end
         waiting = WAIT_APB;
         return 0;
       end
@@ -1057,7 +1157,7 @@ module are_top_tb;
       WAIT_APB_RESET:
         return preset_done_count == preset_request_count;
       WAIT_DRAIN: begin
-        if (queues_empty() && results_required == 0 && messages_required == 0) begin
+        if (queues_empty() && apb_detached.size() == 0 && results_required == 0 && messages_required == 0) begin
           waiting    = WAIT_QUIET;
           wait_until = cycle + ((arg1_of(i) == 0) ? 64 : longint'(arg1_of(i)));
           counted_low = counted;
@@ -1067,6 +1167,8 @@ module are_top_tb;
           if (!queues_empty())
             fail($sformatf("END: %0d beats and %0d acks still waiting to be sent",
                            ctb_queue.size() + (ctb_current >= 0), ack_queue.size() + (ack_current >= 0)));
+          if (apb_detached.size() != 0)
+            fail($sformatf("END: %0d detached APB accesses not completed", apb_detached.size()));
           list_missing();
           waiting    = WAIT_QUIET;
           wait_until = cycle + ((arg1_of(i) == 0) ? 64 : longint'(arg1_of(i)));
@@ -1139,8 +1241,9 @@ module are_top_tb;
       end else if (!wait_over(pc))
         return;
 
-      // Queued and expectation lines set their tags later
-      if (!(op_of(pc) inside {OP_SEND, OP_ACK, OP_IDLE, OP_EXPECT_RESULT, OP_EXPECT_CMSG}))
+      // Queued, expectation and detached APB lines set their tags later
+      if (!(op_of(pc) inside {OP_SEND, OP_ACK, OP_IDLE, OP_EXPECT_RESULT, OP_EXPECT_CMSG}) &&
+          !(op_of(pc) inside {OP_APB_WRITE, OP_APB_READ} && flag(pc, F_NOWAIT)))
         set_tag(pc);
       waiting = WAIT_NONE;
       pc++;
@@ -1240,8 +1343,10 @@ module are_top_tb;
         end
       end
 
-      if (started)
+      if (started) begin
+        check_detached();
         run_script();
+      end
 
       drive_ctb();
       drive_ack();
@@ -1280,6 +1385,7 @@ module are_top_tb;
     for (int s = 0; s < 32; s++) begin
       ack_edge[s]          = -1;
       credit_last_valid[s] = 0;
+      replay_last_valid[s] = 0;
     end
   end
 
@@ -1456,6 +1562,8 @@ module are_top_tb;
              beats_accepted, acks_accepted, results_seen, replays_seen, messages_seen, credits_seen,
              credit_repeats, resends_seen, apb_accesses);
     $display("optional expectations unmet: %0d", optional_open);
+    if (detached_carried_out + detached_refused > 0)
+      $display("detached APB writes: %0d carried out, %0d refused", detached_carried_out, detached_refused);
 
     if (window_start_cycle >= 0 || window_end_cycle >= 0) begin
       if (window_start_cycle < 0 || window_end_cycle <= window_start_cycle)
