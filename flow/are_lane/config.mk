@@ -127,7 +127,7 @@ export PROJECT_SDC            = $(SDC_FILE)
 
 # Hold margin of scan hops, flop to flop inside the lane; every other path
 # keeps HOLD_SLACK_MARGIN (port_hold.tcl)
-export LANE_SCAN_HOLD_MARGIN = 10
+export LANE_SCAN_HOLD_MARGIN = 5
 export LANE_PORT_HOLD_TCL    = $(PROJECT_ROOT)/flow/are_lane/port_hold.tcl
 
 # ============================================================================
@@ -138,6 +138,11 @@ export LANE_PORT_HOLD_TCL    = $(PROJECT_ROOT)/flow/are_lane/port_hold.tcl
 # parasitics, with margins, and once more after the reroute of what the
 # first round changed. Antennas are repaired there too.
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Hold buffers of the scan hops in the channel by g_memory[0] overflowed up
+# to 88 gcells there, and the repair's reroute stopped on it (GRT-0232, R17).
+# The router keeps such local overflow for the detailed route to clear.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/are_lane/grt_margins.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/are_lane/grt_repair.tcl
 
