@@ -76,7 +76,7 @@ TOP_INPUTS_place     = flow/are_top/channel_density.tcl flow/are_top/scan_stitch
                        flow/common/repair_place.tcl flow/are_top/place_finish.tcl \
                        flow/are_top/gate_enables.tcl
 TOP_INPUTS_cts       = flow/are_top/cts_wires.tcl flow/are_top/post_cts.tcl
-TOP_INPUTS_route     =
+TOP_INPUTS_route     = flow/are_top/grt_margins.tcl flow/are_top/grt_port_hold.tcl
 TOP_INPUTS_final     = flow/are_top/final_rc.tcl
 TOP_INPUTS_gds       = $(TOP_PARTITION_GDS)
 TOP_INPUTS_eco       = flow/common/eco.tcl

@@ -126,6 +126,14 @@ export POST_CTS_TCL           = $(FLOW_TOP)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC            = $(SDC_FILE)
 
+# Latest sink that a delayed partition clock pin may give, 15 ps under the
+# specification's 595 ps for the change from estimate to routed wires
+export TOP_INSERTION_LIMIT = 580
+
+# Hold margin of scan hops within one leaf net, whose clocks routing cannot
+# part; every other path keeps HOLD_SLACK_MARGIN
+export TOP_SCAN_HOLD_MARGIN = 10
+
 # ============================================================================
 # Routing
 # ============================================================================
@@ -133,6 +141,8 @@ export PROJECT_SDC            = $(SDC_FILE)
 # Global route repairs setup and hold again on its own parasitics, with the
 # partitions' views at both corners.
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_TOP)/grt_margins.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_TOP)/grt_port_hold.tcl
 
 # ============================================================================
 # Finishing
