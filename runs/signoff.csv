@@ -5,18 +5,18 @@ are_lane,bench_ingress_gbps,435.4
 are_lane,bench_ingress_window_end_ns,3339.3
 are_lane,bench_ingress_window_start_ns,932
 are_lane,bench_result_latency_cycles,8
-are_lane,cell_area_um2,6176.41
+are_lane,cell_area_um2,6104.03
 are_lane,core_area_um2,11328.5
 are_lane,die_area_um2,11802.4
 are_lane,excepted_endpoints,0
 are_lane,exceptions,2
-are_lane,hold_slack_ns,0.00949
+are_lane,hold_slack_ns,0.008448
 are_lane,period_ns,1.176
-are_lane,power_mw,38.1224
-are_lane,setup_slack_ns,0.009581
+are_lane,power_mw,38.1802
+are_lane,setup_slack_ns,-0.028486
 are_lane,synth_cells,39939
 are_lane,timed_endpoints,12438
-are_lane,wire_length_um,262426
+are_lane,wire_length_um,261893
 are_top,bench_credit_latency_cycles,4
 are_top,bench_cycles,4834
 are_top,bench_ingress_gbps,435.4
