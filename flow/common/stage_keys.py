@@ -34,6 +34,7 @@ STAGES = [
     ("final", ["Finishing"], []),
     ("gds", [], []),
     ("eco", [], ["flow/common/eco.tcl"]),
+    ("eco2", [], []),
 ]
 
 
