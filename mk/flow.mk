@@ -45,12 +45,6 @@ FLOW_ORFS_gds       = do-gds
 FLOW_ORFS_eco    = RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run do-6_report do-gds
 FLOW_VARIANT_eco = eco
 
-# A second round repairs the first round's result. The first round's reroute
-# took the lane from +15.3 ps on its estimate to -28.5 ps (R17), so this one
-# repairs setup to 25 ps over.
-FLOW_ORFS_eco2    = ECO_SOURCE=eco ECO_SETUP_MARGIN=25 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run do-6_report do-gds
-FLOW_VARIANT_eco2 = eco2
-
 # ============================================================================
 # Stages of one level
 # ============================================================================
@@ -69,7 +63,6 @@ $(1)_KEY_route     := $$(word 5,$$($(1)_KEYS))
 $(1)_KEY_final     := $$(word 6,$$($(1)_KEYS))
 $(1)_KEY_gds       := $$(word 7,$$($(1)_KEYS))
 $(1)_KEY_eco       := $$(word 8,$$($(1)_KEYS))
-$(1)_KEY_eco2      := $$(word 9,$$($(1)_KEYS))
 endef
 
 # One stage, stamped with its content key (flow/common/stage_keys.py)
@@ -99,8 +92,7 @@ $(foreach level,$(FLOW_LEVELS),\
   $(eval $(call FLOW_STAGE,$(level),route,cts))\
   $(eval $(call FLOW_STAGE,$(level),final,route))\
   $(eval $(call FLOW_STAGE,$(level),gds,final))\
-  $(eval $(call FLOW_STAGE,$(level),eco,gds))\
-  $(eval $(call FLOW_STAGE,$(level),eco2,eco)))
+  $(eval $(call FLOW_STAGE,$(level),eco,gds)))
 
 # ============================================================================
 # Checks and groups

@@ -138,3 +138,16 @@ mutants pass. The hold row of ``signoff/pending`` was removed, since nothing
 fails under it. The setup loss of the ECO's reroute (from +15.3 ps on its
 estimate to -28.5 ps) is on the same accumulate loop, now between
 ``addend_s5`` and the bypass operands.
+
+A second ECO round was tried as a stage of its own (``eco2``: the ECO
+script on the first round's result, with 25 ps of setup margin). Its repair
+stopped twice, once as is and once after a fresh global route of the
+database, on
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'g_adder\[4\].u_fadd/_3088_/Y' and net 'g_adder\[4\].u_fadd/_2281_' at grid
+   (77805, 57855): found route to 1 pins, expected 5
+
+and the stage was taken out again. The lane's last stage stays ``eco``.

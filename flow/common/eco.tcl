@@ -1,16 +1,11 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Slew, setup and hold repair on the routed database
 # ----------------------------------------------------------------------------
-# Run through ORFS's 'run' target in a variant of its own. It reads the
-# 6_final of the variant ECO_SOURCE (base unless set) and leaves 6_1_fill
-# for ORFS's final report and GDS. ECO_SETUP_MARGIN (10 ps unless set) is
-# the setup margin of the repair.
-
-set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "base"}]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+# Run through ORFS's 'run' target in FLOW_VARIANT=eco. It reads the base
+# variant's 6_final and leaves 6_1_fill for ORFS's final report and GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../$source/6_final.odb ../$source/6_final.sdc
+load_design ../base/6_final.odb ../base/6_final.sdc
 set block [ord::get_db_block]
 
 # Constraints and parasitics, both corners
@@ -18,7 +13,7 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set base [file join [file dirname $::env(RESULTS_DIR)] $source]
+set base [file join [file dirname $::env(RESULTS_DIR)] base]
 read_spef -corner slow $base/6_final.spef
 read_spef -corner fast $base/6_final.spef
 
@@ -57,7 +52,7 @@ foreach net [$block getNets] {
 # stage's own view found 2 (R12), so slew is repaired to 20 % under the limit.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 report_eco repair
 

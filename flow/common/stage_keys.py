@@ -34,7 +34,6 @@ STAGES = [
     ("final", ["Finishing"], []),
     ("gds", [], []),
     ("eco", [], ["flow/common/eco.tcl"]),
-    ("eco2", [], []),
 ]
 
 
