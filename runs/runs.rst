@@ -183,6 +183,36 @@ routed level its final cell area.
      - n/a
      - n/a
      - 2,035
+   * - R17
+     - are_lane
+     - placement bands, routed, ECO, full sign-off
+     - 39,939
+     - -28.5
+     - -370
+     - n/a / +8.4
+     - 0
+     - 0
+     - 6,104
+   * - R17
+     - are_tracker
+     - full sign-off against the current limits (PASS)
+     - 19,011
+     - +10.4
+     - 0
+     - n/a / +15.6
+     - 0
+     - 0
+     - 3,103
+   * - R18
+     - all levels
+     - front-end tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only
