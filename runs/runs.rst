@@ -213,6 +213,16 @@ routed level its final cell area.
      - n/a
      - n/a
      - n/a
+   * - R19
+     - are_top
+     - on the final partitions, routed, sign-off before the ECO
+     - 13,186
+     - met
+     - 0
+     - -6.7 / -7.3
+     - 0
+     - 0
+     - 3,482
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only
