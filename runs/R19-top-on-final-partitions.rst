@@ -77,14 +77,16 @@ build/trial/are_top_r19_base.toml -j 6``, no record):
          fail drop/VSS: 3.518 % (at most 2.4), 24.6 mV at u_lane2 (86.19, 48.584)
 
 Setup is met at every corner and mode, and the clocks check passes (port
-skew and clock slew). The DRC check was still running when this record
-was written. LVS, routing, equivalence, gate-level simulation, the
+skew and clock slew), setup at +42.7 ps at SS. DRC passes on the top's own
+GDS (160 of the die's 800 windows drawn; the M6.W.2 markers of R13 are
+gone), and ``levels`` passes for the tracker and fails for the lane, whose
+own run fails. Power with the workload's activity is 178.1 mW. LVS, routing, equivalence, gate-level simulation, the
 bench, coverage, mutants, crossings, constraints and power pass.
 
 ========================== ===================== =====================
 figure                     R13                   R19 (before ECO)
 ========================== ===================== =====================
-setup WNS, SS              -52.8 ps              met
+setup WNS, SS              -52.8 ps              +42.7 ps
 hold WNS, FF               -22.1 ps              -7.3 ps (7 ends)
 clock port skew, slew      fail                  pass
 pins over the slew limit   266                   90

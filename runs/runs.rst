@@ -217,7 +217,7 @@ routed level its final cell area.
      - are_top
      - on the final partitions, routed, sign-off before the ECO
      - 13,186
-     - met
+     - +42.7
      - 0
      - -6.7 / -7.3
      - 0
