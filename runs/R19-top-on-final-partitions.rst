@@ -80,8 +80,9 @@ Setup is met at every corner and mode, and the clocks check passes (port
 skew and clock slew), setup at +42.7 ps at SS. DRC passes on the top's own
 GDS (160 of the die's 800 windows drawn; the M6.W.2 markers of R13 are
 gone), and ``levels`` passes for the tracker and fails for the lane, whose
-own run fails. Power with the workload's activity is 178.1 mW. LVS, routing, equivalence, gate-level simulation, the
-bench, coverage, mutants, crossings, constraints and power pass.
+own run fails. Power with the workload's activity is 178.1 mW. LVS, routing,
+equivalence, gate-level simulation, the bench, coverage, mutants, crossings,
+constraints and power pass.
 
 ========================== ===================== =====================
 figure                     R13                   R19 (before ECO)

@@ -80,16 +80,15 @@ Open (each miss of sign-off stands in `signoff/pending`):
   on its own estimate, and its reroute took 44 ps back. A second ECO round
   stopped on RSZ-0074 and was taken out. Every other check passes, IR at
   0.34%.
-* Top (R19, judged before its ECO stage through a copy of its
-  configuration): hold misses by 7.3 ps at FF on 7 endpoints from
-  `ctb_data` and by 6.7 ps at SS from `ack_data`, 90 pins are over the slew
-  limit at SS, and the IR drop is 3.44% VDD and 3.52% VSS against 2.4%.
-  Setup, the clocks check (port skew and clock slew), LVS and the other
-  checks pass, DRC on the top's own GDS among them. Hold buffers are 8.77% of its cell
-  area (R13: 23.8%). Its ECO stage, which repairs hold and slew, had not
-  finished its route, so the configuration as committed, which names the
-  ECO database, has not judged the top. The `levels` check fails while the
-  lane does.
+* Top (R19, judged before its ECO stage through a copy of its configuration):
+  hold misses by 7.3 ps at FF on 7 endpoints from `ctb_data` and by 6.7 ps
+  at SS from `ack_data`, 90 pins are over the slew limit at SS, and the IR
+  drop is 3.44% VDD and 3.52% VSS against 2.4%. Setup, the clocks check
+  (port skew and clock slew), LVS and the other checks pass, DRC on the
+  top's own GDS among them. Hold buffers are 8.77% of its cell area (R13:
+  23.8%). Its ECO stage, which repairs hold and slew, had not finished its
+  route, so the configuration as committed, which names the ECO database,
+  has not judged the top. The `levels` check fails while the lane does.
 * Top IR: the drop is dominated by the partitions' 0.12 um M5 strap pins,
   into whose midpoints sign-off feeds each partition's current. On a copy of
   the R16 trial with both partitions' straps widened to 0.312 um, sign-off's
