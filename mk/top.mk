@@ -83,7 +83,7 @@ TOP_INPUTS_place     = flow/are_top/channel_density.tcl flow/are_top/scan_stitch
                        flow/common/repair_place.tcl flow/are_top/place_finish.tcl \
                        flow/are_top/gate_enables.tcl
 TOP_INPUTS_cts       = flow/are_top/cts_wires.tcl flow/are_top/post_cts.tcl
-TOP_INPUTS_route     = flow/are_top/grt_margins.tcl flow/are_top/grt_port_hold.tcl
+TOP_INPUTS_route     = flow/are_top/grt_margins.tcl flow/are_top/grt_port_hold.tcl flow/are_top/layer_rc.tcl
 TOP_INPUTS_final     = flow/are_top/final_rc.tcl
 TOP_INPUTS_gds       = $(TOP_PARTITION_GDS_OWN) flow/are_top/partition_gds.py
 TOP_INPUTS_eco       = flow/common/eco.tcl flow/common/eco_apply.tcl
@@ -268,3 +268,25 @@ top-excerpts:
 	    python3 scripts/stage_excerpt.py $(TOP_BUILD)/6_final_$${corner}_func.rpt \
 	        runs/reports/are_top_6_final_$${corner}_func.txt $(TOP_EXCERPT_RUN) || exit 1; \
 	done
+
+# ============================================================================
+# Layer RC of the global route
+# ============================================================================
+
+# flow/are_top/layer_rc.tcl is generated: per-layer wire R and C fitted to
+# sign-off's SS extraction of a routed top (fit_layer_rc.py). Regenerate it
+# from TOP_RC_ODB and TOP_RC_SPEF, the layout and the SS parasitics of one
+# sign-off run of the top, naming that run in TOP_RC_SOURCE. It is an input
+# of the route stage, so the top routes again after it changes.
+TOP_RC_ODB    ?= build/signoff/are_top/layout/final.odb
+TOP_RC_SPEF   ?= build/signoff/are_top/parasitics/SS.spef
+TOP_RC_SOURCE ?= a sign-off run of the top
+
+.PHONY: top-layer-rc
+top-layer-rc:
+	@mkdir -p $(TOP_BUILD)
+	ROUTED_ODB=$(TOP_RC_ODB) LENGTHS=$(TOP_BUILD)/route_lengths.txt \
+	    openroad -exit -no_splash -threads 1 flow/are_top/route_lengths.tcl > $(TOP_BUILD)/route_lengths.log 2>&1 \
+	    || { tail -5 $(TOP_BUILD)/route_lengths.log; exit 1; }
+	python3 flow/are_top/fit_layer_rc.py $(TOP_BUILD)/route_lengths.txt $(TOP_RC_SPEF) \
+	    flow/are_top/layer_rc.tcl --source "$(TOP_RC_SOURCE)"

@@ -152,6 +152,9 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_TOP)/grt_port_hold.tcl
 # 44 ps between this estimate and sign-off in R21 (grt_port_hold.tcl)
 export TOP_INPUT_HOLD_MARGIN   = 50
 
+# Fanout bound of the repair at global route (grt_margins.tcl)
+export TOP_MAX_FANOUT          = 24
+
 # Layer assignment by wire resistance. Without it the global router kept
 # long nets on the lowest free horizontal layer: R21's worst slew net ran
 # 216 um on M2 (40 Ohm/um against M6's 12) along the rows above the

@@ -12,6 +12,22 @@ set ::env(HOLD_SLACK_MARGIN)    $::env(TOP_SCAN_HOLD_MARGIN)
 # a margin, had 90 pins over the limit at SS (up to 0.477 ns against 0.32),
 # on the long repeater chains between the partitions, whose extracted wires
 # were slower than the global route's estimate of them.
+# Wire R and C of each routing layer fitted to sign-off's extraction of a
+# routed top (layer_rc.tcl, written by fit_layer_rc.py). With the platform's
+# values the global route's estimate of R22's top read the 132 um input net
+# of ack_valid at 24.4 fF, where the extraction gives 12.6 fF, and its mean
+# clock arrival at FF 48 ps late; the input-port hold round then saw +76 ps
+# on ack_valid into u_ack.tracker_ack_valid, which sign-off read at -3.9 ps.
+# The platform's M6 capacitance is 34 % above the fit, its M2 resistance 55 %.
+source [file join [file dirname [info script]] layer_rc.tcl]
+
+# Fanout bound for the repair at global route. R22's place-stage repair
+# left one BUFx6f driving 94 scan-enable pins of the egress strip (124 fF at
+# SS, 0.44 ns at the pins against 0.32 ns): the pins lie within 20 um, so no
+# wire is long enough for the repair to buffer, and the repair kept the
+# driver. The bound splits such nets.
+set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
+
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN)  10
 

@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# fit_layer_rc.py  Per-layer wire R and C of the top, fitted to an extraction
+# ----------------------------------------------------------------------------
+# Reads the routed lengths that route_lengths.tcl writes and a SPEF of the
+# same database, and fits for each routing layer the capacitance (fF/um) and
+# resistance (ohm/um) that reproduce each net's extracted wire capacitance
+# and the sum of its resistors, by least squares over the nets of at least
+# MIN_LENGTH um. The cuts' resistance is taken off first at the extraction's
+# own values. Writes a Tcl file of set_layer_rc commands for the layers with
+# enough wire to fit, and fails if a fit is not positive or if a net of the
+# SPEF or of the lengths cannot be matched.
+
+import argparse
+import sys
+
+import numpy as np
+
+MIN_LENGTH = 20.0
+MIN_LAYER_LENGTH = 1000.0
+CUT_OHMS = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8,
+            "V6": 8.2, "V7": 8.2, "V8": 6.3, "V9": 6.3}
+
+
+def read_lengths(path):
+    with open(path) as stream:
+        header = stream.readline().split()
+        if header[:2] != ["#", "dbu"]:
+            sys.exit(f"fit_layer_rc: {path} has no header")
+        dbu = float(header[2])
+        layers = [item.split(":") for item in header[3:]]
+        nets = {}
+        for line in stream:
+            fields = line.split()
+            if len(fields) != 2 + len(layers):
+                sys.exit(f"fit_layer_rc: unparsed line in {path}: {line.strip()}")
+            nets[fields[0].replace("\\", "")] = (fields[1], [float(value) for value in fields[2:]])
+    return dbu, layers, nets
+
+
+def read_spef(path):
+    names, cap, res = {}, {}, {}
+    net, section, in_map, units = None, None, False, {}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*C_UNIT") or line.startswith("*R_UNIT"):
+                fields = line.split()
+                units[fields[0]] = (float(fields[1]), fields[2])
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and line[1:2].isdigit() and not line.startswith("*D_NET"):
+                key, value = line.split(None, 1)
+                names[key] = value.strip().replace("\\", "")
+            elif line.startswith("*D_NET"):
+                in_map = False
+                fields = line.split()
+                net = names.get(fields[1], fields[1].replace("\\", ""))
+                cap[net] = float(fields[2])
+                res[net] = 0.0
+                section = None
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*CAP") or line.startswith("*CONN"):
+                section = None
+            elif line.startswith("*END"):
+                net, section = None, None
+            elif section == "res" and net is not None and line.strip():
+                res[net] += float(line.split()[-1])
+    if units.get("*C_UNIT") != (1.0, "PF") or units.get("*R_UNIT") != (1.0, "OHM"):
+        sys.exit(f"fit_layer_rc: {path}: units {units}, expected 1 PF and 1 OHM")
+    return cap, res
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("lengths")
+    parser.add_argument("spef")
+    parser.add_argument("out")
+    parser.add_argument("--source", required=True, help="run named in the output's header")
+    args = parser.parse_args()
+
+    dbu, layers, nets = read_lengths(args.lengths)
+    cap, res = read_spef(args.spef)
+    routing = [index for index, (name, level) in enumerate(layers) if int(level) > 0]
+    cuts = [index for index, (name, level) in enumerate(layers) if name in CUT_OHMS]
+
+    missing = [name for name in nets if name not in cap]
+    if missing:
+        sys.exit(f"fit_layer_rc: {len(missing)} routed nets not in the SPEF, first {missing[0]}")
+
+    rows, caps, ohms = [], [], []
+    for name, (kind, values) in nets.items():
+        lengths = [values[index] / dbu for index in routing]
+        if sum(lengths) < MIN_LENGTH:
+            continue
+        rows.append(lengths)
+        caps.append(cap[name] * 1e3)
+        ohms.append(res[name] - sum(values[index] * CUT_OHMS[layers[index][0]] for index in cuts))
+    lengths = np.array(rows)
+    used = [column for column in range(lengths.shape[1]) if lengths[:, column].sum() >= MIN_LAYER_LENGTH]
+    if not used:
+        sys.exit("fit_layer_rc: no layer with enough wire to fit")
+    matrix = lengths[:, used]
+    cap_fit = np.linalg.lstsq(matrix, np.array(caps), rcond=None)[0]
+    res_fit = np.linalg.lstsq(matrix, np.array(ohms), rcond=None)[0]
+    if (cap_fit <= 0).any() or (res_fit <= 0).any():
+        sys.exit(f"fit_layer_rc: a fit is not positive: C {cap_fit}, R {res_fit}")
+    error = np.abs(matrix @ cap_fit - caps) / np.array(caps)
+
+    with open(args.out, "w") as stream:
+        stream.write("# Generated by flow/are_top/fit_layer_rc.py from route_lengths.tcl and\n")
+        stream.write(f"# sign-off's SS extraction of {args.source}; do not edit.\n")
+        stream.write(f"# {len(caps)} nets of at least {MIN_LENGTH:.0f} um; median error of the fitted\n")
+        stream.write(f"# wire capacitance {np.median(error) * 100:.1f} %. Units: kOhm/um and fF/um.\n")
+        for column, cap_per_um, ohm_per_um in zip(used, cap_fit, res_fit):
+            name = layers[routing[column]][0]
+            total = lengths[:, column].sum()
+            stream.write(f"set_layer_rc -layer {name} -resistance {ohm_per_um / 1e3:.5e} "
+                         f"-capacitance {cap_per_um:.5e} ;# {total:.0f} um fitted\n")
+    print(f"fit_layer_rc: {len(caps)} nets, {len(used)} layers, median error {np.median(error) * 100:.1f} %")
+
+
+if __name__ == "__main__":
+    main()
