@@ -88,6 +88,10 @@ TOP_INPUTS_final     = flow/are_top/final_rc.tcl
 TOP_INPUTS_gds       = $(TOP_PARTITION_GDS_OWN) flow/are_top/partition_gds.py
 TOP_INPUTS_eco       = flow/common/eco.tcl flow/common/eco_apply.tcl
 
+# The top's ECO swaps flavours only, within the RVT and LVT of its flow,
+# and balances the lanes' clock pins (flow/common/eco.tcl)
+TOP_ECO_ARGS := ECO_SWAP_ONLY=1 ECO_BALANCE_MASTERS=are_lane ECO_FLAVOURS='R L'
+
 TOP_KEY_synth     := $(call top_key,$(TOP_INPUTS_synth),,|Synthesis)
 TOP_KEY_views     := $(call top_key,$(TOP_INPUTS_views),$(TOP_ODB_are_lane) $(TOP_ODB_are_tracker),)
 TOP_KEY_floorplan := $(call top_key,$(TOP_INPUTS_floorplan),$(TOP_KEY_synth) $(TOP_KEY_views),Partition views and corners|Floorplan)
@@ -96,7 +100,7 @@ TOP_KEY_cts       := $(call top_key,$(TOP_INPUTS_cts),$(TOP_KEY_place),Clock tre
 TOP_KEY_route     := $(call top_key,$(TOP_INPUTS_route),$(TOP_KEY_cts),Routing)
 TOP_KEY_final     := $(call top_key,$(TOP_INPUTS_final),$(TOP_KEY_route),Finishing)
 TOP_KEY_gds       := $(call top_key,$(TOP_INPUTS_gds),$(TOP_KEY_final),)
-TOP_KEY_eco       := $(call top_key,$(TOP_INPUTS_eco),$(TOP_KEY_gds),)
+TOP_KEY_eco       := $(call top_key,$(TOP_INPUTS_eco),$(TOP_KEY_gds) $(TOP_ECO_ARGS),)
 
 TOP_STAMP = $(TOP_STAMPS)/$(1)-$(TOP_KEY_$(1)).done
 
@@ -215,7 +219,7 @@ TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/are_top/eco
 
 $(call TOP_STAMP,eco): $(call TOP_STAMP,gds)
 	@rm -f $(TOP_STAMPS)/eco-*.done
-	$(call top_step,eco,$(call top_orfs,eco) TOP_VIEWS=$(CURDIR)/$(TOP_VIEWS) ECO_SWAP_ONLY=1 \
+	$(call top_step,eco,$(call top_orfs,eco) TOP_VIEWS=$(CURDIR)/$(TOP_VIEWS) $(TOP_ECO_ARGS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run do-6_report do-gds)
 	@$(call top_timing_at,$(TOP_ECO_RESULTS),6_final,SS,func,eco_)
 	@$(call top_timing_at,$(TOP_ECO_RESULTS),6_final,FF,func,eco_)

@@ -53,6 +53,116 @@ if {[env_var_equals ECO_SWAP_ONLY 1]} {
     # alone and never ended, so no wire changes.
     global_route -start_incremental
 
+    # Flavour steps (R, L, SL from slow to fast) and swaps
+    # A level may limit the flavours to those its flow uses (ECO_FLAVOURS,
+    # slowest first); the top uses RVT and LVT only.
+    proc flavour_step {master direction} {
+        set order {R L SL}
+        if {[info exists ::env(ECO_FLAVOURS)] && $::env(ECO_FLAVOURS) ne ""} {
+            set order $::env(ECO_FLAVOURS)
+        }
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+            return ""
+        }
+        set index [expr {[lsearch $order $flavour] + $direction}]
+        if {$index < 0 || $index >= [llength $order]} {
+            return ""
+        }
+        set name $stem[lindex $order $index]
+        if {[[ord::get_db] findMaster $name] eq "NULL"} {
+            return ""
+        }
+        return $name
+    }
+    # STA's name keeps the escapes of bus-bit brackets, which would
+    # otherwise match as a pattern, and drops those of hierarchy slashes
+    proc swap_instance {inst master} {
+        set cell [get_cells -quiet [string map {\\/ /} [$inst getName]]]
+        if {[llength $cell] != 1} {
+            utl::error FLW 967 "eco: no single STA instance for [$inst getName]"
+        }
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+
+    # Partition clock pins (a level that names its partitions' masters in
+    # ECO_BALANCE_MASTERS): the clock tree step delays each pin in steps of
+    # 21 to 43 ps and stops within 10.5 ps of its aim, so R22's four lane
+    # pins arrived 10.8 ps apart at SS. With the lane's own spread of
+    # 93.3 ps, that took the skew over all core sinks to 104.1 ps against
+    # 100 ps (own flat clock report). The buffers that drive one pin alone
+    # take the next slower flavour, one swap at a time: each round tries
+    # every such buffer of the earliest pin and keeps the swap that narrows
+    # the spread of the pins' arrivals at SS most, until none narrows it.
+    if {[info exists ::env(ECO_BALANCE_MASTERS)] && $::env(ECO_BALANCE_MASTERS) ne ""} {
+        proc clock_pin_arrival {iterm} {
+            get_property [get_pins [string map {\\ {}} [$iterm getName]]] arrival_max_rise
+        }
+        proc pin_spread {pins} {
+            set arrivals {}
+            foreach iterm $pins {
+                lappend arrivals [clock_pin_arrival $iterm]
+            }
+            expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+        }
+        set balance_pins {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] in $::env(ECO_BALANCE_MASTERS)} {
+                lappend balance_pins [$inst findITerm clk]
+            }
+        }
+        if {[llength $balance_pins] < 2} {
+            utl::error FLW 980 "eco: fewer than two clock pins of $::env(ECO_BALANCE_MASTERS) to balance"
+        }
+        # Buffers that drive each pin alone, from the pin up
+        foreach iterm $balance_pins {
+            set chain {}
+            set net [$iterm getNet]
+            while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set buffer [$driver getInst]
+                if {![string match BUF* [[$buffer getMaster] getName]]} break
+                lappend chain $buffer
+                set net [[$buffer findITerm A] getNet]
+            }
+            set own($iterm) $chain
+            set start($iterm) [clock_pin_arrival $iterm]
+        }
+        set spread_before [pin_spread $balance_pins]
+        for {set round 0} {$round < 12} {incr round} {
+            set spread [pin_spread $balance_pins]
+            set earliest [lindex $balance_pins 0]
+            foreach iterm $balance_pins {
+                if {[clock_pin_arrival $iterm] < [clock_pin_arrival $earliest]} {
+                    set earliest $iterm
+                }
+            }
+            set best ""
+            set best_spread [expr {$spread - 0.1}]
+            foreach buffer $own($earliest) {
+                set was [[$buffer getMaster] getName]
+                set slower [flavour_step $was -1]
+                if {$slower eq ""} continue
+                swap_instance $buffer $slower
+                set tried [pin_spread $balance_pins]
+                swap_instance $buffer $was
+                if {$tried < $best_spread} {
+                    set best $buffer
+                    set best_spread $tried
+                }
+            }
+            if {$best eq ""} break
+            swap_instance $best [flavour_step [[$best getMaster] getName] -1]
+        }
+        foreach iterm $balance_pins {
+            utl::info FLW 981 [format "eco: %s clock pin at %.1f ps at SS, was %.1f ps" \
+                [[$iterm getInst] getName] [clock_pin_arrival $iterm] $start($iterm)]
+        }
+        utl::info FLW 982 [format "eco: spread of the %s clock pins %.1f ps at SS, was %.1f ps" \
+            $::env(ECO_BALANCE_MASTERS) [pin_spread $balance_pins] $spread_before]
+        report_eco balance
+    }
+
     # Setup: the resizer's own threshold-voltage swaps. The cells of hold
     # paths under ECO_HOLD_GUARD ps at either corner are held out of them,
     # since a faster cell there breaks hold: on R22's lane the swaps sped
@@ -83,30 +193,6 @@ if {[env_var_equals ECO_SWAP_ONLY 1]} {
     # Slew: the driver of each pin over its limit takes the next faster
     # flavour (RVT, LVT, SLVT), which drives the same wire harder. R22's
     # routed lane had 16 pins up to 12 % over the 0.32 ns limit at SS.
-    proc flavour_step {master direction} {
-        set order {R L SL}
-        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
-            return ""
-        }
-        set index [expr {[lsearch $order $flavour] + $direction}]
-        if {$index < 0 || $index >= [llength $order]} {
-            return ""
-        }
-        set name $stem[lindex $order $index]
-        if {[[ord::get_db] findMaster $name] eq "NULL"} {
-            return ""
-        }
-        return $name
-    }
-    # STA's name keeps the escapes of bus-bit brackets, which would
-    # otherwise match as a pattern, and drops those of hierarchy slashes
-    proc swap_instance {inst master} {
-        set cell [get_cells -quiet [string map {\\/ /} [$inst getName]]]
-        if {[llength $cell] != 1} {
-            utl::error FLW 967 "eco: no single STA instance for [$inst getName]"
-        }
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    }
     # The rounds work to 310 ps, 3 % under the libraries' 320 ps, since
     # sign-off read the lane's last pin 0.2 ps over where this view passed
     # it (R22). A driver that has no faster flavour gets faster inputs: the
@@ -136,6 +222,10 @@ if {[env_var_equals ECO_SWAP_ONLY 1]} {
             # module is that module's own
             if {![regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin_name] -> inst_name mterm_name]} continue
             set inst [$block findInst $inst_name]
+            # The database keeps the escapes of a bus bit's brackets
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+            }
             if {$inst eq "NULL"} {
                 utl::warn FLW 969 "eco: no instance $inst_name for the slew pin $pin_name"
                 continue
@@ -150,6 +240,11 @@ if {[env_var_equals ECO_SWAP_ONLY 1]} {
         set swapped 0
         foreach name [lsort -unique $drivers] {
             set inst [$block findInst $name]
+            # A partition's output is repaired inside the partition
+            if {[[$inst getMaster] isBlock]} {
+                utl::warn FLW 983 "eco: slew at a load of the partition pin of $name, not repaired here"
+                continue
+            }
             set faster [flavour_step [[$inst getMaster] getName] 1]
             if {$faster ne ""} {
                 swap_instance $inst $faster
@@ -157,6 +252,7 @@ if {[env_var_equals ECO_SWAP_ONLY 1]} {
                 continue
             }
             foreach source [input_drivers $inst] {
+                if {[[$source getMaster] isBlock]} continue
                 set faster [flavour_step [[$source getMaster] getName] 1]
                 if {$faster ne ""} {
                     swap_instance $source $faster
