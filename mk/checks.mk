@@ -238,3 +238,36 @@ check-reset-x-fails:
 .PHONY: own-checks own-checks-fails
 own-checks: check-flat-timing check-clocks check-shares check-scan check-reset-x
 own-checks-fails: check-flat-timing-fails check-clocks-fails check-shares-fails check-scan-fails check-reset-x-fails
+
+# ============================================================================
+# Slack inside the partitions' port budgets
+# ============================================================================
+# Worst setup (SS) and hold (FF) from the input ports and to the output
+# ports of each partition, on its final netlist and parasitics under its own
+# constraints in func mode (scripts/port_slack.tcl): the slack that the
+# partition keeps inside the budgets of the integration notes, section 2.
+# The top's side of each budget is in the flat timing check's table.
+# port-slack-fails gives a session a SPEF that is not there; it must fail.
+
+PORT_SLACK_BUILD := $(CHECKS_BUILD)/port_slack
+port_slack_session = env PORT_LEVEL=$(1) PORT_CORNER=$(2) PORT_NETLIST=$(call check_netlist,$(1)) \
+    PORT_SPEF=$(3) PORT_WORK=$(PORT_SLACK_BUILD) FLOW_HOME=$(FLOW_HOME) \
+    sta -no_splash -exit scripts/port_slack.tcl
+
+.PHONY: port-slack port-slack-fails
+port-slack:
+	@mkdir -p $(PORT_SLACK_BUILD)
+	@rm -f $(PORT_SLACK_BUILD)/port_slack.txt
+	@$(foreach level,are_lane are_tracker,$(foreach corner,SS FF, \
+	    $(call port_slack_session,$(level),$(corner),$(call check_spef,$(level),$(corner))) \
+	        > $(PORT_SLACK_BUILD)/$(level).$(corner).log 2>&1 \
+	        || { grep '^FAIL' $(PORT_SLACK_BUILD)/$(level).$(corner).log; exit 1; }; \
+	    grep -E '^are_' $(PORT_SLACK_BUILD)/$(level).$(corner).log | tee -a $(PORT_SLACK_BUILD)/port_slack.txt;))
+
+port-slack-fails:
+	@mkdir -p $(PORT_SLACK_BUILD)
+	@if $(call port_slack_session,are_lane,SS,$(PORT_SLACK_BUILD)/missing.spef) > $(PORT_SLACK_BUILD)/fails.log 2>&1; then \
+	    echo "port-slack-fails: the report ran without its SPEF"; exit 1; fi; \
+	grep -q '^FAIL .*missing.spef not found' $(PORT_SLACK_BUILD)/fails.log \
+	    && echo "port-slack-fails: PASS (failed on the missing SPEF)" \
+	    || { echo "port-slack-fails: failed, but not on the missing SPEF"; cat $(PORT_SLACK_BUILD)/fails.log; exit 1; }
