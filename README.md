@@ -139,6 +139,8 @@ the Debian package `rumur`.
 | `make top-excerpts` | excerpts of the routed top's timing reports into `runs/reports/` |
 | `make handoff` | GDS, ODB, netlist, SPEF, LEF, Liberty at SS, TT and FF, SDC of each mode and pin order of every level into `build/handoff/LEVEL/` (integration notes, section 7) |
 | `make check-pin-orders` | each partition's pin order against the top's instances (with `-fails`) |
+| `make port-slack` | the slack each partition keeps inside its port budgets, SS setup and FF hold (with `-fails`) |
+| `make top-layer-rc` | `flow/are_top/layer_rc.tcl` again: layer R and C fitted to a routed top's sign-off extraction |
 
 Each own check has a `-fails` target that runs it on a bad input and must
 see it fail. Static IR drop has no own script: sign-off's `ir` check
