@@ -313,6 +313,73 @@ paths are kept close to the mean clock arrival of their level, as the
 sign-off's port-skew check requires.
 
 
+2.1 Budgets as met
+------------------
+
+The table gives, for run R23, the slack that each partition keeps inside
+its budgets (``make port-slack`` on its final netlist and sign-off's
+parasitics, under its own constraints in func mode) and the slack of the
+same ports in the flat timing of all levels (``make check-flat-timing
+CHECK_FROM=signoff``, worst of the four lanes for the lane), which counts
+the real arrivals on both sides instead of the budgets. Setup is read at
+SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 22 36
+
+   * - Partition
+     - Ports
+     - Check
+     - Inside its budget
+     - Flat, across the levels
+   * - ``are_lane``
+     - inputs
+     - setup
+     - 12.0 ps (``in_addr[1]``)
+     - 235.6 ps (``u_lane2``, into a register file's address)
+   * - ``are_lane``
+     - inputs
+     - hold
+     - 16.9 ps (a scan input)
+     - 44.5 ps (``u_lane2``, a scan input)
+   * - ``are_lane``
+     - outputs
+     - setup
+     - 101.3 ps (``res_data[6]``)
+     - 571.6 ps (``u_lane2``, ``scan_out``)
+   * - ``are_lane``
+     - outputs
+     - hold
+     - 8.8 ps (``scan_out[1]``)
+     - 20.4 ps (``u_lane1`` into the egress skid buffer)
+   * - ``are_tracker``
+     - inputs
+     - setup
+     - 8.2 ps (``in_slot[0]``, a register file's address)
+     - 355.1 ps (into a register file's read enable)
+   * - ``are_tracker``
+     - inputs
+     - hold
+     - 20.1 ps (a scan input)
+     - 32.8 ps (a scan input)
+   * - ``are_tracker``
+     - outputs
+     - setup
+     - 124.4 ps (``dec_accum``)
+     - 380.2 ps (into ``u_lane2``)
+   * - ``are_tracker``
+     - outputs
+     - hold
+     - 17.3 ps (``hdr_data[20]``)
+     - 13.9 ps (into the resend queue)
+
+Inside its budgets each partition keeps 8.2 to 20.1 ps at its tightest
+ports, as its own run repairs only to its margins. Across the levels every
+port path has at least 13.9 ps of hold and 235.6 ps of setup: the top's
+side keeps the rest of each budget.
+
+
 3. Pin orders
 =============
 
@@ -487,42 +554,54 @@ edge has no pins.
 4. Clock latencies
 ==================
 
-The planned latencies of ``clk`` at SS are given below. Each partition's
-Liberty views carry the insertion delay of its routed tree, and the top's
-trunk is balanced against them.
+The planned latencies of ``clk`` at SS are given below with those of run R23,
+from the project's flat clock report on the final netlists and sign-off's
+parasitics of every level (``make check-clocks CHECK_FROM=signoff``, excerpt
+in ``runs/reports/flat_clocks.txt``) and from each partition's own sign-off
+(its mean arrival from its ``clk`` pin). Each partition's Liberty views
+carry the insertion delay of its routed tree, and the top's tree is balanced
+against them. The chip's tree must balance the engine's ``clk`` port
+against the latency of the last row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 40 24 36
 
    * - Path
      - Planned
-     - Measured
+     - Measured, SS (R23)
    * - top ``clk`` pin to each partition's ``clk`` pin
      - about 300 ps
-     - to be measured
+     - lanes 208.8 to 211.8 ps, tracker 280.3 ps (flat mean of the
+       partition's flops less its own mean)
    * - lane ``clk`` pin to its flops
      - about 250 ps
-     - to be measured
-   * - lane ``clk`` pin to its macros
+     - 278.7 ps mean, 93.3 ps spread
+   * - lane ``clk`` pin to its register files
      - 0 to 20 ps before its flops
-     - to be measured
+     - 12.8 to 22.7 ps after the mean of its flops
    * - tracker ``clk`` pin to its flops
      - about 250 ps
-     - to be measured
-   * - tracker ``clk`` pin to its macros
+     - 235.1 ps mean, 45.3 ps spread
+   * - tracker ``clk`` pin to its register files
      - 0 to 20 ps before its flops
-     - to be measured
+     - 33.0 to 40.1 ps after the mean of its flops
    * - top ``clk`` pin to the top's flops
      - about 550 ps
-     - to be measured
-   * - skew over all sinks, flat
+     - 521.1 ps mean (496.3 to 554.8 ps)
+   * - engine ``clk`` port to any core sink, latest
+     - at most 595 ps
+     - 558.5 ps (SS), 435.9 ps (TT), 366.8 ps (FF)
+   * - skew over all 18,738 core sinks, flat
      - at most 100 ps
-     - to be measured
+     - 96.3 ps (SS), 91.7 ps (TT), 88.6 ps (FF)
 
-The clock report lists the insertion delay of each partition and each macro
-at SS, TT and FF. ``pclk`` reaches only ``are_apb`` and the APB side of the
-handshakes, and has no latency target.
+The register files are clocked after the mean of their partition's flops,
+not before it as planned; the partitions' own sign-off passes hold into and
+out of them. Their insertion delays rest on their typical-only views
+(section 10). ``pclk`` reaches only ``are_apb`` and the APB side of the
+handshakes, and has no latency target; sign-off reads its latency at
+181.5 ps at SS on the top.
 
 
 5. Bump map for static IR
@@ -674,3 +753,138 @@ pin of each partition instance in the top's database must lie within 1 nm
 of where the partition's own pin order puts it, once moved and turned as the
 instance is placed. ``make check-pin-orders-fails`` moves one lane pin by
 2 nm, and the check must then fail at each of the four lanes.
+
+
+8. Power of the sustained workload
+==================================
+
+Sign-off's power check of each level (run R23, TT corner, activity of the
+level's bench run of the sustained workload at 850 MHz) gives the figures
+below. The register files have a typical view only and count at the 1.5 mW
+each that the sign-off configuration gives them, so every figure here is an
+estimate, and the IR drops of section 5 rest on the same currents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 14 14 12
+
+   * - Level
+     - Total
+     - Register files
+     - Cells, internal
+     - Cells, switching
+     - Cells, leakage
+   * - ``are_lane`` (each of four)
+     - 38.4 mW
+     - 6.0 mW
+     - 25.9 mW
+     - 5.9 mW
+     - 0.62 mW
+   * - ``are_tracker``
+     - 17.3 mW
+     - 3.0 mW
+     - 12.8 mW
+     - 1.2 mW
+     - 0.29 mW
+   * - ``are_top``, own cells
+     - 8.2 mW
+     - none
+     - 5.4 mW
+     - 2.8 mW
+     - 0.03 mW
+   * - whole engine
+     - 179.3 mW
+     - 27.0 mW
+     -
+     -
+     -
+
+The whole engine's figure is the top's sign-off total, which counts the
+partitions at their own runs' figures (4 x 38.4 + 17.3 mW) with the top's
+own cells. The 1.5 mW of each register file is the figure of *kitale-are
+specification*, section 13; clock power is part of the cells' internal and
+switching columns.
+
+
+9. Scan chains and resets
+=========================
+
+The 25 chains and their ports are those of *kitale-are specification*,
+section 10.3. ``scan_en`` high selects shift on every chain; chains 0 to 23
+shift on ``clk`` and chain 24 on ``pclk``, at 100 MHz. The lengths below were
+counted by the scan shift check on the final netlists of run R23
+(``make check-scan``), which shifts a pattern through every chain. A chain
+marked inverting passes an odd number of the scan flops' inverting outputs
+(``SDFHx1`` has only ``QN``), so the tester reads its pattern inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 16 32
+
+   * - Chains
+     - Clock
+     - Flops in
+     - Length
+     - Inverting
+   * - 0 to 15
+     - ``clk``
+     - ``u_lane0`` to ``u_lane3``, four chains each
+     - 718, 719, 719, 719 in each lane
+     - the three chains of 719 in each lane
+   * - 16 to 19
+     - ``clk``
+     - ``u_tracker``
+     - 690 each
+     - none
+   * - 20 to 23
+     - ``clk``
+     - top core logic
+     - 1,110, 1,111, 1,110, 1,111
+     - 21 and 23
+   * - 24
+     - ``pclk``
+     - ``are_apb``
+     - 202
+     - none
+
+``rst_n`` (core) and ``presetn`` (APB) are asynchronous at the pins and
+synchronized inside; both clocks must run during either reset. Their pulse
+widths and the effect of each at the ports are given in *kitale-are
+interface*, section 8. A reset of one domain alone is allowed:
+
+* ``rst_n`` alone clears the core and loses what is in flight; delivery
+  across it is at most once, and ``EPOCH`` advances.
+* ``presetn`` alone leaves the streaming ports running. The APB copies of
+  the configuration, the ``EPOCH`` shadow among them, return to their reset
+  values, and the core loads them at its next reset. Software must write the
+  configuration again after ``presetn`` and before the next ``rst_n``
+  (*kitale-are interface*, section 7).
+
+
+10. Figures that rest on typical-only register-file views
+=========================================================
+
+The 18 register files (``fakeregfile_128x64`` in the lanes,
+``fakeregfile_32x46`` in the tracker) have one Liberty view, at the typical
+corner. Sign-off and the flow use it at every corner, with a derate of 10 %
+both ways on its cell delays. The figures below rest on that view and are
+estimates until the chip's memories are characterized at each corner:
+
+* slack of every path into or out of a register file, at SS and FF, in the
+  partitions' and the flat runs;
+* the clock insertion delay of the register files' clock pins and their
+  advance on the flops (section 4);
+* power of every level (section 8) and, through it, the static IR drops
+  (section 5).
+
+
+11. Size
+========
+
+The requirements estimated about 125,000 placed cells. Run R23 placed
+and routed 261,321 cells: 54,167 in each of the four lanes,
+23,715 in the tracker and 20,938 in the top. The difference is
+in the lanes: each carries eight FP32 adders (about 4,700 cells each), which
+a rate of one 512-bit beat per cycle needs, and the lanes came out at 1.66
+times their estimate at first synthesis (*kitale-are specification*,
+section 16).

@@ -611,7 +611,10 @@ stitches them. The 25 chains are assigned to the top's scan ports as below.
      - ``pclk``
      - ``are_apb``
 
-Chains are shifted at 100 MHz. Their lengths are to be measured.
+Chains are shifted at 100 MHz. Their lengths, measured on the final
+netlists of run R23, are given in *kitale-are integration notes*, section 9:
+718 or 719 flops in a lane's chain, 690 in the tracker's, 1,110 or 1,111 in
+the top's and 202 in the APB chain.
 
 
 11. Floorplan
@@ -1070,3 +1073,19 @@ resized from the partitions' areas at 54% utilization (section 11.4).
      - 7 mV, 14 mV
      - lane 7.65 mV, tracker 2.97 mV; top not measured
      - R09, R11
+   * - placed and routed cells, lane, tracker, top, whole engine
+     - about 125,000 in all (requirements)
+     - 54,167, 23,715, 20,938; 261,321
+     - R23
+   * - static IR drop, lane, tracker, top, worse rail
+     - 0.6%, 0.6%, 2.4%
+     - 0.355% (2.48 mV), 0.360% (2.52 mV), 2.19% (15.36 mV)
+     - R23
+   * - power of the sustained workload, whole engine
+     - none
+     - 179.3 mW, an estimate (register files at 1.5 mW each)
+     - R23
+   * - skew over all core sinks, SS, TT, FF
+     - at most 100 ps
+     - 96.3, 91.7, 88.6 ps
+     - R23

@@ -313,6 +313,36 @@ routed level its final cell area.
      - 0
      - 0
      - 3,564
+   * - R23
+     - are_tracker
+     - make signoff from a clean checkout, full sign-off (PASS; --release PASS)
+     - 19,011
+     - +6.9
+     - 0
+     - +42.1 / +12.8
+     - 0
+     - 0
+     - 3,106
+   * - R23
+     - are_lane
+     - make signoff from a clean checkout, swap ECO (377 cells, as R22), full sign-off (PASS; --release PASS)
+     - 39,939
+     - +7.6
+     - 0
+     - +21.2 / +5.8
+     - 0
+     - 0
+     - 6,135
+   * - R23
+     - are_top
+     - global route on fitted layer RC, fanout 24; ECO with lane clock balancing (47 cells); full sign-off (OPEN: slew, record)
+     - 13,181
+     - +11.6
+     - 0
+     - +31.9 / +10.4
+     - 0
+     - 0
+     - 3,564
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only
