@@ -20,87 +20,86 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 The targets of the specification are listed below with what the runs measured,
 in the runs named (records in `runs/`). The routed figures are sign-off's
 (`signoff run`, extracted, at SS, TT and FF), except where a row names an own
-check of the project (`make own-checks`). Every level's figures come from
-R22: every level built again from an empty build folder at commits 2cf1b4f
-to 2063207 (`runs/R22-swap-eco-and-partition-gds.rst`), each level judged
-by a full sign-off run, and the own checks on their sign-off exports.
+check of the project (`make own-checks`). Every routed figure comes from
+R23 (`runs/R23-clean-make-signoff.rst`): `make signoff` in a clean clone
+with an empty build folder, started at 7ab6947 and moved to c9bb383 before
+any top or ECO stage began (the two commits between change the top's flow
+and the ECO script only). Every level's build and the partitions' sign-off
+ran as steps of that make run; the top's sign-off, the own checks and the
+excerpts were run by hand on its results after the top's sign-off step was
+stopped (the record says why).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R17 (bench in full sign-off) |
-| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R17 |
-| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R17 |
-| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts | R22 |
-| coverage, lines and branches | 90% | top 100/100%, lane 100/100%, tracker 100/100% | R22 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 19; lane 30, 19; tracker 28, 20 | R18 |
-| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF (after its swap ECO; -51.0 / -0.4 ps before it); tracker +6.9 ps setup SS, +12.8 ps hold FF; top +10.2 ps setup SS, -3.9 ps hold FF (1 endpoint, `ack_valid` into `u_ack.tracker_ack_valid`) | R22 |
-| flat setup and hold across levels (own check) | no negative slack | setup +7.0 ps SS; hold -18.5 ps SS and -17.4 ps FF, both on `ack_valid` into `u_ack.tracker_ack_valid` (the top's pending hold endpoint, read against the flat view's own budget reference); every partition port path passes (worst +45.3 ps hold) | R22 (`runs/reports/flat_timing.txt`) |
-| core insertion delay (own flat clock report) | at most 595 ps | 558.8 ps SS, 436.4 ps TT, 367.1 ps FF at the latest sink | R22 (`runs/reports/flat_clocks.txt`) |
-| core skew, all levels (own flat clock report) | at most 100 ps | 104.1 ps SS (miss), 96.1 ps TT, 90.8 ps FF over 18,738 core sinks; sign-off's clocks check passes at every level | R22 |
-| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.30%, top 8.69% | R22 (`scripts/cell_shares.py`) |
-| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 3.20%, top 0% | R22 |
-| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.360% (both 0.312 um straps), top 2.19% at the worse rail | R22 |
-| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, top 179.3 mW with the partitions at their own runs' figures, most of it in the register files' typical-only views | R22 |
-| DRC, LVS | clean | every level clean (the top's R21 short and M5 markers came from a partition via cell merged into the top's via cell of the same name, fixed in R22) | R22 |
-| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists; four-state reset passes | R22 (`runs/reports/scan_and_reset.txt`) |
-| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,011, 13,186; placed and routed 54,167, 23,715 and 20,524 | R22 |
-| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R17, R19 |
+| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R23 (bench in every full sign-off) |
+| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R23 |
+| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R23 |
+| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts | R23 |
+| coverage, lines and branches | 90% | top 100/100%, lane 100/100%, tracker 100/100% | R23 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 19; lane 30, 19; tracker 28, 20 | R18 (drawn again in every full sign-off, R23 passes) |
+| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +6.9 / +12.8 ps; top +11.6 / +10.4 ps | R23 |
+| flat setup and hold across levels (own check) | no negative slack | func: setup +7.0 ps SS, hold +21.2 ps SS and +5.8 ps FF; shift passes; every partition port path at least +13.9 ps hold | R23 (`runs/reports/flat_timing.txt`) |
+| core insertion delay (own flat clock report) | at most 595 ps | 558.5 ps SS, 435.9 ps TT, 366.8 ps FF at the latest sink | R23 (`runs/reports/flat_clocks.txt`) |
+| core skew, all levels (own flat clock report) | at most 100 ps | 96.3 ps SS, 91.7 ps TT, 88.6 ps FF over 18,738 core sinks (R22: 104.1 ps SS); sign-off's clocks check passes at every level | R23 |
+| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.30%, top 9.10%; whole engine 7.37% | R23 (`scripts/cell_shares.py`) |
+| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 3.20%, top 0% | R23 |
+| slew at SS, TT, FF | at most 0.32 ns | lane and tracker pass; top 12 pins over at SS, worst 0.4505 ns (miss, `signoff/pending`) | R23 |
+| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.360%, top 2.19% at the worse rail | R23 |
+| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 179.3 mW, most of it in the register files' typical-only views | R23 |
+| DRC, LVS | clean | every level clean | R23 |
+| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists; four-state reset passes | R23 (`runs/reports/scan_and_reset.txt`) |
+| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,011, 13,181; placed and routed 54,167, 23,715 and 20,938 | R23 |
+| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R23 |
 
 The design is larger than the requirements' estimate of about 125,000
 placed cells: four lanes of 54,167, the tracker's 23,715 and the top's
-20,524 (R22) give 260,907. The lanes carry eight FP32 adders each (about
+20,938 (R23) give 261,321. The lanes carry eight FP32 adders each (about
 4,700 cells an adder), which the rate of one beat per cycle needs.
 
 ## Status
 
-Not signed off as a whole: the lane and the tracker give SIGNOFF PASS,
-the top does not (R22, full sign-off runs on databases built from an empty
-build folder). The top's misses are one hold endpoint (-3.9 ps at FF) and
-69 slew pins on the egress strip's scan-enable nets, both in
-`signoff/pending`; its setup, clocks, DRC, LVS, IR and levels pass. R22
-was built stage by stage in the project's folder, not by one `make
-signoff` from a clean checkout (the record says why). The RTL is frozen at commit 882da4c (specification, section 15); the
-one later change (1ebae45, narrowed after it) keeps `res_ready` out of the
-egress skid gates' enables.
+Not signed off as a whole. The lane and the tracker give SIGNOFF PASS, and
+SIGNOFF PASS under `signoff run --release` (R23). The top gives SIGNOFF OPEN (28 checks passed)
+with 12 slew pins at SS over the 0.32 ns limit (worst 0.4505 ns) and its
+record figures moved, both in `signoff/pending`; its setup, hold, clocks,
+DRC, LVS, IR and levels pass. Every own check passes on R23's sign-off
+exports, flat timing and the 100 ps core skew among them. The RTL is frozen
+at commit 882da4c (specification, section 15); the one later change
+(1ebae45, narrowed after it) keeps `res_ready` out of the egress skid gates'
+enables.
 
-Closed: the specification, interface and integration notes; both review
-tables and the model check's finding; the two Murphi models; the reference
-model and case generator; all RTL at full size; the top testbench with the
-tests of R18 (result and credit order, at-most-once delivery across a core
-reset, an APB access racing `rst_n`, the `presetn` rewrite sequence);
-constraints, sign-off configurations and the flow of every level through
-GDS with an ECO stage; the tracker signed off (R11, judged again in R17,
-R20, R21 and R22); the lane signed off (R22: far clock pins get leaves with
-the tree, and the ECO changes threshold-voltage flavours only, applied to
-the routed database so that every wire stays); every own check with its
-failure case; the run excerpts; `make handoff` with every view of section 6
-of the integration notes, and the pin-order check.
+Closed: the specification, interface and integration notes (with the
+budgets as met, clock latencies, power by level, scan chains and resets,
+the figures that rest on typical-only views, and the design's size); both
+review tables and the model check's finding; the two Murphi models; the
+reference model and case generator; all RTL at full size; the top testbench
+with the tests of R18 (result and credit order, at-most-once delivery
+across a core reset, an APB access racing `rst_n`, the `presetn` rewrite
+sequence); constraints, sign-off configurations and the flow of every level
+through GDS with an ECO stage; the lane and the tracker signed off and
+released (R23); the top's hold (R22's ack_valid miss, now +10.4 ps at FF)
+and its scan-enable slew (R22's 69 pins); the flat skew; every own check
+with its failure case; the run excerpts; `make handoff` with every view of
+the integration notes, section 6, and the pin-order check, both run on
+R23's databases of every level in the clean clone (pin orders agree within
+1 nm); the release note of 1.0 (`doc/release.rst`).
 
 Open (each miss of sign-off stands in `signoff/pending`):
 
-* Top hold: -3.9 ps at FF on one endpoint, `ack_valid` into
-  `u_ack.tracker_ack_valid`, after 50 ps of input hold margin at global
-  route (R21: -24.2 ps on `ctb_data`). The swap ECO found no flavour
-  change that repairs it; a hold buffer needs a route. The ingress strip's
-  late capture clock (87 ps after the input budget's reference in R21) was
-  not cured at the tree; the margin is a repair at global route.
-* Top slew: 69 pins at SS over 0.32 ns (worst 0.444 ns), all SE pins of
-  the egress strip's flops, where one BUFx6f drives 95 of them; the global
-  route's repair left that net, and the swap ECO cannot buffer. R21's long
-  M2 nets are gone with the resistance-aware layer assignment.
-* The lane's and the top's ECO stage keys changed with the last ECO
-  commits (2063207 judges hold swaps by the paths through the cell, and
-  built the top); for the lane, whose worst setup stayed positive, the rule
-  should give the same swaps by its reading, but the lane's ECO was not run
-  again with it, so `make` would redo that stage.
-* Flat (own checks on R22's sign-off exports): hold -18.5 ps at SS on the
-  top's `ack_valid` endpoint, and core skew 104.1 ps at SS against 100 ps
-  (454.7 to 558.8 ps; the lanes' own spread is 93.3 ps); TT and FF pass.
-* `make signoff` has not yet run end to end from a clean checkout: R21 had
-  every level built and judged, its own checks not finished; R22 was built
-  stage by stage. In a clone
-  outside the project's folder sign-off's `lock` check has no locked limits
-  beside it and prints N/A; CI's lock check runs in the project.
+* Top slew: 12 pins at SS over 0.32 ns (worst 0.4505 ns at `place4725/A`),
+  repeater inputs at the far ends of long two-pin nets across the lanes
+  (181 to 287 um), where no rows lie under the wire for another repeater.
+  The wire's RC sets the slew: net2476 runs 287 um on M5 and M6 with
+  59.9 fF of wire, its driver's output slew is 18 ps and its far end
+  450 ps; net4946 runs 152 um on M2 (429 ps). The swap ECO cannot change a
+  wire. The fix belongs to the route stage (a wider rule on nets that cross
+  a partition, judged at global route); not tried.
+* Top record: setup, hold, cell area and power moved from the recorded
+  figures; to be recorded once the top passes. The top has no release run.
+* `make signoff` did not run to its end in one go (R23 record): its last
+  three steps were run by hand, and the stamps that make reads at the
+  current commit do not match the lane's ECO and the top's stages from the
+  floorplan to the route, so make would run those stages again.
 * Survivors of the mutant draw: top 97 (bit 27 of a 32-bit counter, 2^27
   events away), lane 99 and tracker 5 (no effect at the ports), tracker 22
   (an order that the interface leaves free), R18.
@@ -109,6 +108,9 @@ Open (each miss of sign-off stands in `signoff/pending`):
 * After `presetn` alone the EPOCH shadow returns to 0, so software must write
   the configuration again before the next core reset (interface
   specification, section 7); R18 shows that sequence working.
+* The ECO's own two-corner view of the top reads impossible figures after
+  its hold step (about -1,300 ps of setup) and port slews of up to 1.1 ns
+  that sign-off does not see; its swaps are judged by sign-off only.
 * Sign-off's `ir` check of the top gave every lane 0 mW, without a failure,
   while the lane's own sign-off folder was missing; the top's IR figures
   here come from runs made after the partitions' own sign-off runs.
