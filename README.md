@@ -156,8 +156,7 @@ check and its failure case, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, `signoff run --early` at
 every level, the lane through global placement and the floorplan check on it,
 and the floorplan check on a bad input, which must fail. From a clean clone
-of a6ab7af with an empty HOME it passed in about 1,120 s, while the lane's
-detailed route and a top route ran beside it.
+of 54e0dbb with an empty HOME it passed in 754 s, with nothing else running.
 
 `build/` holds every result and is not committed. A stage of the flow is run
 again when the content of its inputs changes.
