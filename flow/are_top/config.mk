@@ -155,6 +155,10 @@ export TOP_INPUT_HOLD_MARGIN   = 50
 # Fanout bound of the repair at global route (grt_margins.tcl)
 export TOP_MAX_FANOUT          = 24
 
+# Wire-length bound (um) between repeaters of the repair at global route
+# and after its input-port hold round (grt_margins.tcl)
+export TOP_MAX_WIRE_LENGTH    ?= 100
+
 # Layer assignment by wire resistance. Without it the global router kept
 # long nets on the lowest free horizontal layer: R21's worst slew net ran
 # 216 um on M2 (40 Ohm/um against M6's 12) along the rows above the

@@ -31,6 +31,25 @@ set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN)  10
 
+# Wire-length bound of the repair at global route. The estimate here reads
+# a long net's far end at half of sign-off's figure, so the slew margin does
+# not reach it: on R25's routed top the estimate gave 170 ps at place4671/A
+# (net2531, a BUFx12 driving 151 um of M2 in the channel between the lane
+# rows) where sign-off's extraction (5.28 kOhm, 35.6 fF) gave 361 ps against
+# the 320 ps limit. A bound on each repeater's wire length holds every such
+# net to a length that the extraction passes whatever the layer:
+# TOP_MAX_WIRE_LENGTH um of steiner tree between repeaters. The bound is
+# passed to the stock repair here and to the repair after the input-port
+# hold round (grt_port_hold.tcl).
+proc ::top_repair_design {} {
+    log_cmd repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) \
+        -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+}
+proc ::repair_design_helper {} {
+    puts "Perform buffer insertion and gate resizing..."
+    ::top_repair_design
+}
+
 # The global route's repair puts buffers along long nets, some of them over
 # a partition, where there are no rows; the flow's legalisation there allows
 # 27 um and stopped on one such buffer (DPL-0036 on wire9039, R22; also on
