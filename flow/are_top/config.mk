@@ -158,6 +158,9 @@ export TOP_MAX_FANOUT          = 24
 # Wire-length bound (um) between repeaters of the repair at global route
 # and after its input-port hold round (grt_margins.tcl)
 export TOP_MAX_WIRE_LENGTH    ?= 100
+# Setup slack (ps) under which a net of an input port's path stays out of
+# that bound (grt_margins.tcl)
+export TOP_WIRE_BOUND_SLACK   ?= 100
 
 # Layer assignment by wire resistance. Without it the global router kept
 # long nets on the lowest free horizontal layer: R21's worst slew net ran

@@ -41,9 +41,58 @@ set ::env(CAP_MARGIN)  10
 # TOP_MAX_WIRE_LENGTH um of steiner tree between repeaters. The bound is
 # passed to the stock repair here and to the repair after the input-port
 # hold round (grt_port_hold.tcl).
+#
+# A repeater that the bound adds costs delay (the resizer's own optimum for
+# these buffers is 178 um). The paths from the input ports to the clock
+# gates' enables and the egress skid are the top's tightest: with the bound
+# on every net, R25's tree database routed to -55.3 ps at SS on
+# cmsg_ready into a credit-queue gate's enable (24 endpoints below zero,
+# all but two from cmsg_ready, res_ready and ack_valid), where R25 had
+# +2.6 ps. The nets of paths from the input ports (less the resets and
+# scan_en, whose paths the flow's constraints leave unconstrained) with less
+# than TOP_WIRE_BOUND_SLACK ps of setup slack at SS stay out of the bound:
+# they are held untouched during the bounded repair, and the stock repair
+# and the repair of timing then treat them as in R25.
+proc ::top_tight_port_nets {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ni {rst_n presetn scan_en}} {
+            lappend inputs $port
+        }
+    }
+    set nets {}
+    foreach path [find_timing_paths -from $inputs -path_delay max \
+            -slack_max $::env(TOP_WIRE_BOUND_SLACK) -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            if {[get_property $pin direction] ne "output" && ![get_property $pin is_port]} continue
+            # A port's pin gives no net here: the port's net bears its name
+            if {[get_property $pin is_port]} {
+                set net [get_nets -quiet [get_full_name $pin]]
+            } else {
+                set net [get_nets -quiet -of_objects $pin]
+            }
+            if {$net ne "" && $net ne "NULL"} {
+                lappend nets [get_full_name $net]
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
 proc ::top_repair_design {} {
+    set tight [::top_tight_port_nets]
+    utl::info FLW 907 "grt_margins: [llength $tight] nets of input-port paths under $::env(TOP_WIRE_BOUND_SLACK) ps of setup held out of the wire-length bound"
+    if {[llength $tight]} {
+        set_dont_touch [get_nets $tight]
+    }
     log_cmd repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) \
         -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    if {[llength $tight]} {
+        unset_dont_touch [get_nets $tight]
+        # The same nets get the stock repair, without the bound
+        log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    }
 }
 proc ::repair_design_helper {} {
     puts "Perform buffer insertion and gate resizing..."
