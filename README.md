@@ -57,6 +57,11 @@ placed cells: four lanes of 54,167, the tracker's 23,715 and the top's
 ## Status
 
 Figures from commit ee25545, run R25 (`runs/R25-clean-make-signoff.rst`).
+Run R26 (`runs/R26-clean-make-signoff.rst`: `make signoff` from a clean
+checkout of c3cb721, which bounds the top's repeater spacing at global
+route against the slew miss) is under way; its partitions gave figures
+equal to R25's and SIGNOFF PASS, also under `--release`. Until its top is
+recorded, the figures here remain R25's.
 Not signed off as a whole. The lane and the tracker give SIGNOFF PASS, and
 SIGNOFF PASS under `signoff run --release` (R25). The top gives SIGNOFF
 OPEN (28 checks passed) with 16 slew pins at SS over the 0.32 ns limit
