@@ -554,6 +554,10 @@ edge has no pins.
 4. Clock latencies
 ==================
 
+Run R26 changed only the top's repair at global route; its flat clock
+report (``runs/reports/flat_clocks.txt``) gives a latest core insertion of
+564.5 ps at SS (R25: 560.6 ps) and a skew over all core sinks of 96.9 ps;
+the table below has not been read again on R26 and keeps R25's figures.
 The planned latencies of ``clk`` at SS are given below with those of run R25,
 from the project's flat clock report on the final netlists and sign-off's
 parasitics of every level (``make check-clocks CHECK_FROM=signoff``, excerpt
@@ -758,7 +762,7 @@ instance is placed. ``make check-pin-orders-fails`` moves one lane pin by
 8. Power of the sustained workload
 ==================================
 
-Sign-off's power check of each level (run R25, TT corner, activity of the
+Sign-off's power check of each level (run R26, TT corner, activity of the
 level's bench run of the sustained workload at 850 MHz) gives the figures
 below. The register files have a typical view only and count at the 1.5 mW
 each that the sign-off configuration gives them, so every figure here is an
@@ -787,13 +791,13 @@ estimate, and the IR drops of section 5 rest on the same currents.
      - 1.2 mW
      - 0.29 mW
    * - ``are_top``, own cells
-     - 8.1 mW
+     - 8.9 mW
      - none
-     - 5.3 mW
-     - 2.8 mW
+     - 5.8 mW
+     - 3.1 mW
      - 0.03 mW
    * - whole engine
-     - 179.2 mW
+     - 180.0 mW
      - 27.0 mW
      -
      -
@@ -812,8 +816,8 @@ switching columns.
 The 25 chains and their ports are those of *kitale-are specification*,
 section 10.3. ``scan_en`` high selects shift on every chain; chains 0 to 23
 shift on ``clk`` and chain 24 on ``pclk``, at 100 MHz. The lengths below were
-counted by the scan shift check on the final netlists of run R25
-(``make check-scan``), which shifts a pattern through every chain. A chain
+counted by the scan shift check on the final netlists of runs R25 and
+R26, which gave equal lengths (``make check-scan``), which shifts a pattern through every chain. A chain
 marked inverting passes an odd number of the scan flops' inverting outputs
 (``SDFHx1`` has only ``QN``), so the tester reads its pattern inverted.
 
@@ -881,9 +885,11 @@ estimates until the chip's memories are characterized at each corner:
 11. Size
 ========
 
-The requirements estimated about 125,000 placed cells. Run R25 placed
-and routed 261,287 cells: 54,167 in each of the four lanes,
-23,715 in the tracker and 20,904 in the top. The difference is
+The requirements estimated about 125,000 placed cells. Run R26 placed
+and routed 262,824 cells: 54,167 in each of the four lanes,
+23,715 in the tracker and 22,441 in the top (R25: 20,904 in the top; R26
+adds about 1,540 repeaters at the top, which the slew limit on its long
+nets needs). The difference is
 in the lanes: each carries eight FP32 adders (about 4,700 cells each), which
 a rate of one 512-bit beat per cycle needs, and the lanes came out at 1.66
 times their estimate at first synthesis (*kitale-are specification*,

@@ -2,17 +2,25 @@
 kitale-are release 1.0
 ==========================
 
-Release 1.0 hands over the routed databases of run R25
-(``runs/R25-clean-make-signoff.rst``). **The design is not signed off as a
-whole**: the lane and the tracker give SIGNOFF PASS, also under ``signoff
-run --release``; the top gives SIGNOFF OPEN, with the misses listed below.
+Release 1.0 hands over the routed databases of run R26
+(``runs/R26-clean-make-signoff.rst``). Every level gives SIGNOFF
+PASS under ``signoff run --release`` on these databases: the lane and the
+tracker in the make run itself and under ``--release``, the top under
+``--release`` (30 checks passed, 22:14 to 23:03) after its stale pending
+row was removed and its figures recorded (below).
 
 Commits
 =======
 
-* Flow and RTL of the release run: ee25545. ``make signoff`` ran once, from
-  10:38 to 14:49, in a clean clone at that commit with an empty build folder
-  on a new machine; nothing was run by hand between its steps.
+* Flow and RTL of the release databases: c3cb721. ``make signoff`` ran
+  once, from 18:13 to 23:14 (make's exit status 2, from the top's sign-off step), in a clean clone at that commit with an
+  empty build folder; nothing was run by hand between its steps.
+* 9068afc removes the top's pending row of the slew miss, which sign-off
+  failed as stale once the slew passed; 6a39eb0 records the top's figures
+  from R26's databases (``signoff run --record --only
+  size,placement,routing,power,slack,constrained,exceptions``). The release
+  runs ran at 6a39eb0 (the partitions' at c3cb721, whose sign-off inputs
+  for them are the same).
 * Later commits add the run's records, report excerpts, the integration
   notes' figures and this note; they change no flow input of any level.
 
@@ -24,7 +32,7 @@ Results
    :widths: 16 24 60
 
    * - Level
-     - Verdict (R25)
+     - Verdict (R26)
      - Figures
    * - ``are_lane``
      - SIGNOFF PASS; ``--release`` PASS
@@ -35,16 +43,17 @@ Results
      - setup +6.9 ps SS, hold +12.8 ps FF, IR 0.360 %, 23,715 cells,
        17.3 mW
    * - ``are_top``
-     - SIGNOFF OPEN (28 checks passed)
-     - setup +18.4 ps SS, hold +4.0 ps FF, clocks pass, DRC 0, LVS clean,
-       IR 2.19 %, 20,904 cells, 179.2 mW for the whole engine; 16 slew
-       pins over the limit at SS
+     - SIGNOFF FAIL in the make run (stale pending row; record open); ``--release`` PASS after both were settled
+     - setup +4.8 ps SS, hold +10.1 ps FF, slew worst 0.2871 ns (limit
+       0.32 ns), clock latency 518.3 ps, skew 59.4 ps, DRC 0, LVS clean, IR
+       2.20 %, 22,441 cells, 180.0 mW for the whole engine
 
-The project's own checks on the same databases all pass: flat timing of
-all levels (func setup +7.0 ps SS, hold +4.0 ps FF), latest core insertion
-560.6 ps, skew over all core sinks 98.8 / 91.8 / 88.7 ps at SS / TT / FF,
-hold buffers under 10 % of cell area at every level (7.38 % over the whole
-engine), SLVT at most 13.69 %, all 25 scan chains, four-state reset.
+The project's own checks on the same databases all pass (step own-checks
+of the make run): flat timing of all levels (func setup +7.0 ps SS, hold
++5.8 ps FF), latest core insertion 564.5 ps, skew over all core sinks
+96.9 / 91.6 / 88.2 ps at SS / TT / FF, hold buffers under 10 % of cell area
+at every level (7.28 % over the whole engine), SLVT at most 13.69 %, all 25
+scan chains, four-state reset.
 
 Hand-off views
 ==============
@@ -53,26 +62,28 @@ Hand-off views
 netlist, the SPEF, the LEF, Liberty at SS, TT and FF (one session a corner),
 the SDC of the func and shift modes and the pin order into
 ``build/handoff/LEVEL/`` (*kitale-are integration notes*, sections 6 and 7).
-In R25 it ran on the release databases of every level (474 s), and ``make
-check-pin-orders`` found the partitions' pin orders within 1 nm of the
-top's placement of their pins. The views are not committed; the pin orders
-are in ``doc/pins``, equal byte for byte to R25's.
+In R26 it ran on the release databases of every level (22:57 to 23:04, rc
+0), and ``make check-pin-orders`` found the partitions' pin orders within
+1 nm of the top's placement of their pins (1,431 pins of five instances;
+the planted 2 nm move fails on each lane). The pin orders equal
+``doc/pins`` byte for byte. The views are not committed; the pin orders are in
+``doc/pins``.
 
 Open items
 ==========
 
-* The top's slew: 16 pins at SS over 0.32 ns (5 at TT and FF), worst
-  0.3772 ns at ``hold9467/A``, at the far ends of nets across the lanes:
-  eight run 125 to 152 um of M2 or M4 unbuffered in the channel between
-  the lane rows, seven 135 to 207 um of M6 over a lane. ``signoff/pending``
-  holds the row, with the three attempts that missed it.
-* The top's record figures moved from the recorded ones; recorded once the
-  top passes. The top has no ``--release`` run, since an open item fails it.
-* In R25 ``make signoff`` ended with status 0 while the top was OPEN: its
-  summary counted a sign-off step as passed when the command ran. The steps
-  read the verdict line from commit a91e003 on (README, open items).
+* No single ``make signoff`` has given SIGNOFF PASS at the top: in R26 the
+  top's step failed on the stale pending row and its record was open, both
+  settled afterwards as sign-off asks (above). The next clean run from
+  6a39eb0 or later is the check.
 * The figures that rest on the register files' typical-only views (power,
   IR drop, register-file paths and clock pins) are estimates (*kitale-are
   integration notes*, section 10).
 * Mutants that survive, ``ADDERS`` fixed at 8, and the ``EPOCH`` shadow after
   ``presetn`` alone, as listed in the README.
+
+Tag
+===
+
+The repository keeps the tag ``v1.0`` on the commit that records this
+release.

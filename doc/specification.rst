@@ -1075,16 +1075,16 @@ resized from the partitions' areas at 54% utilization (section 11.4).
      - R09, R11
    * - placed and routed cells, lane, tracker, top, whole engine
      - about 125,000 in all (requirements)
-     - 54,167, 23,715, 20,904; 261,287
-     - R25
+     - 54,167, 23,715, 22,441; 262,824
+     - R26
    * - static IR drop, lane, tracker, top, worse rail
      - 0.6%, 0.6%, 2.4%
-     - 0.355% (2.48 mV), 0.360% (2.52 mV), 2.19% (15.36 mV)
-     - R25
+     - 0.355% (2.48 mV), 0.360% (2.52 mV), 2.20% (15.39 mV)
+     - R26
    * - power of the sustained workload, whole engine
      - none
-     - 179.2 mW, an estimate (register files at 1.5 mW each)
-     - R25
+     - 180.0 mW, an estimate (register files at 1.5 mW each)
+     - R26
    * - skew over all core sinks, SS, TT, FF
      - at most 100 ps
      - 98.8, 91.8, 88.7 ps

@@ -2,16 +2,29 @@
 R26: make signoff from a clean checkout at c3cb721, in one invocation
 ==============================================================================
 
-``make signoff`` was run once, from 18:13, in a clean clone of the
-repository at commit c3cb721 with an empty build folder. The clone was not
+``make signoff`` was run once, from 18:13 to 23:14, in a clean clone of
+the repository at commit c3cb721 with an empty build folder. The clone was not
 moved and no step was run by hand. Commit c3cb721 adds a wire-length bound
 to the top's repair at global route (``flow/are_top/grt_margins.tcl``,
 ``grt_port_hold.tcl``), the fifth attempt at the top's slew miss (R25: 16
 pins over 0.32 ns at SS, worst 0.3772 ns). The partitions' flow inputs are
 those of R25.
 
-This record is written while the run goes on; each section says what had
-ended when it was written.
+Its summary (``build/signoff/steps/summary.txt``):
+
+.. code-block:: text
+
+   build-are_lane     pass   8326 s  flow: are_lane eco took 246 s
+   build-are_tracker  pass   5860 s  flow: are_tracker gds took 7 s
+   build-are_top      pass   5355 s  hold  wns     10.1 ps  tns        0.0 ps
+   run-are_lane       pass    871 s  SIGNOFF PASS are_lane: 29 passed; ...
+   run-are_tracker    pass    703 s  SIGNOFF PASS are_tracker: 29 passed; ...
+   run-are_top        FAIL   2967 s  SIGNOFF FAIL are_top (not signed off): 28 passed; failed: electrical; open: record; ...
+   own-checks         pass   1421 s  four_state_reset: PASS
+   records            pass      1 s  run_excerpts: 3 of 3 excerpts complete
+
+make exited with status 2: the top's sign-off step read its verdict line
+(``scripts/signoff_verdict.sh``) and failed, as it should.
 
 Trials before the run
 =====================
@@ -90,7 +103,100 @@ are_tracker SIGNOFF PASS (20:10 to 20:26), are_lane SIGNOFF PASS (20:49 to
 Top
 ===
 
-At 21:42 the top's detailed route was running (10 minutes in, 4,311
-violations after its first iteration); its global route had repaired as
-the second trial did, figure for figure (64 and 141 nets held out of the
-bound, 1,612 + 4 and 540 buffers, 77 + 148 + 546 hold buffers).
+Build (eight threads, 5,355 s; R25 3,352 s): synthesis 13,186 cells with
+the partitions (2,035.4 um2 of its own cells), floorplan 48 s, placement
+210 s, tree 179 s, route 4,216 s, finishing 182 s, then stream-out and the
+ECO. The global route repaired as the second trial did, figure for figure:
+64 nets of input-port paths held out of the bound, 768 long wires and
+1,612 buffers in 996 nets, 4 buffers from the stock repair on the held
+nets, hold buffers 77 + 148 + 546, then 141 nets held out, 540 long wires
+and 540 buffers, and no hold endpoint left under its margin. Detailed
+routing ended with 0 violations. The route stage's own timing on the base
+database: setup -17.6 ps at SS (TNS -29.8 ps), hold +29.0 ps at SS and
++1.9 ps at FF. The ECO (swaps only): the lanes' clock pins balanced from
+11.4 to 3.0 ps of spread at SS, slew rounds found no driver over the
+limit, hold rounds swapped 6 cells slower, 12 cells changed flavour in
+all; the ECO database read setup +4.8 ps at SS and hold +10.1 ps at FF on
+the stage's own timing (R25 +18.4 / +4.0 ps).
+
+Sign-off's electrical check alone on the ECO database, in the clone right
+after the build (``--only electrical --out
+build/signoff/are_top_electrical``): no slew over 0.32 ns at any corner,
+worst ``wire11567/A`` 0.2871 ns at SS and 0.2281 ns at TT; worst
+capacitance 7.494 fF against 23.04 fF. The electrical check itself failed
+on the pending row of the slew miss, under which nothing failed any more
+("nothing fails under the pending row ... remove the row"), so the row was
+removed (commit 9068afc).
+
+Sign-off in the make run (``signoff run signoff/are_top.toml -j 4``,
+2,967 s): SIGNOFF FAIL, 28 checks passed. Failed: electrical, whose 13
+measured items all passed (no slew, capacitance or port-buffer miss) but
+whose pending row for the slew failed as stale ("nothing fails under the
+pending row are_top:electrical:slew/*: remove the row"). Open: record, 16
+of 21 items within 2 % (cell area 3,867.5 against the recorded 4,000.3
+um2, hold +10.1 against -22.1 ps, power 180.03 against 25.14 mW, setup
++4.8 against -52.8 ps, wire 326,062 against 315,778 um; the recorded
+figures were an early run's). Setup +4.8 ps at SS and hold +10.1 ps at FF
+(R25 +18.4 / +4.0), hold +36.9 ps at SS; clock latency 518.3 ps, skew
+59.4 ps, port skew 31.5 ps, clock slew 36.1 ps; IR 2.198 % (15.39 mV);
+DRC 0; LVS passes; 22,441 cells (R25 20,904), 3,867.5 um2, 326,062 um of
+wire, 180.0 mW whole engine. Excerpt ``runs/reports/are_top_signoff.txt``.
+
+Both items were then settled as sign-off asks, in a second clone at a
+later commit whose build folder is R26's (the make run's clone was not
+touched): commit 9068afc removed the top's two pending rows, and
+``signoff run signoff/are_top.toml --record --only
+size,placement,routing,power,slack,constrained,exceptions --out
+build/signoff/are_top_record -j 4`` (22:07 to 22:13, SIGNOFF PARTIAL, 7
+checks passed) wrote 13 figures, committed as 6a39eb0. ``--record`` and
+``--release`` cannot share a run (sign-off refuses: "write it in a run of
+your own"). The release run at 6a39eb0, ``signoff run
+signoff/are_top.toml --release --out build/signoff/are_top_release -j 4``
+(22:14 to 23:03, beside the make run's own sign-off of the top and its own
+checks): SIGNOFF PASS, 30 checks passed, with the figures above (excerpt
+``runs/reports/are_top_release.txt``).
+
+The slew miss is closed on this run: no pin over 0.32 ns at any corner
+(worst ``wire11567/A`` 0.2871 ns at SS). The fifth attempt served where
+the four of R22 to R25 did not, because it does not depend on the global
+route's estimate of a long net's slew, which reads about half of
+sign-off's figure (R25's ``place4671/A``: 170 ps estimated on the final
+placement, 361 ps extracted, from 5.28 kOhm and 35.6 fF against the
+estimate's 4.5 kOhm and 23.7 fF): it bounds the wire that any repeater
+drives.
+
+Own checks
+==========
+
+Step own-checks (``make -k own-checks CHECK_FROM=signoff``, 1,421 s):
+every check passes.
+
+* Flat timing: func SS setup +7.0 ps, hold +21.2 ps; func FF setup
+  +243.0 ps, hold +5.8 ps; shift passes (``runs/reports/flat_timing.txt``).
+* Flat clocks: latest insertion 564.5 / 440.5 / 370.7 ps at SS / TT / FF;
+  skew over all 18,738 core sinks 96.9 / 91.6 / 88.2 ps (R25: 98.8 / 91.8
+  / 88.7 ps) against 100 ps (``runs/reports/flat_clocks.txt``).
+* Hold buffers: lane 7.00 %, tracker 8.30 %, top 8.18 % of cell area (R25
+  9.20 %); the whole engine 2,293.2 of 31,514.9 um2, 7.28 % (computed
+  from the step's table). SLVT 13.69 %, 3.20 %, 0 % of cells.
+* Scan: 25 of 25 chains shift; four-state reset passes
+  (``runs/reports/scan_and_reset.txt``).
+* Port slack (``make port-slack CHECK_FROM=signoff`` after the run): PORT_SLACK
+
+Hand-off
+========
+
+In the make run's clone after its top was built: ``make handoff`` (22:57
+to 23:04, rc 0) wrote every view of the three levels; ``make
+check-pin-orders check-pin-orders-fails`` passed (1,431 pins of five
+instances within 1 nm; the planted 2 nm move fails on each lane). The pin
+orders equal ``doc/pins`` byte for byte.
+
+Cells and picture
+=================
+
+Placed and routed: 4 x 54,167 + 23,715 + 22,441 = 262,824 cells.
+``runs/pictures/are_top_route.png`` is ``make top-picture
+TOP_PICTURE_STAGE=6_final TOP_PARTITION_STAGE=6_final`` on the routed base
+database of the make run (the ECO swaps flavours only, so its wires are
+these), scaled to 1,200 pixels with 64 colours by ImageMagick.

@@ -383,6 +383,46 @@ routed level its final cell area.
      - 0
      - 0
      - 3,551
+   * - R26
+     - are_top
+     - trials of a 100 um wire-length bound at global route on R25's tree database (slew passes; setup -55.3 ps on input-port paths until their nets stay out of the bound); clean make signoff at 388ef7d stopped
+     - 13,186
+     - -55.3 (stage)
+     - 0
+     - +29.1 / +2.2 (stage)
+     - 0
+     - 0
+     - not read
+   * - R26
+     - are_lane
+     - make signoff from a clean checkout at c3cb721; full sign-off PASS, --release PASS (equal to R25)
+     - 39,939
+     - +7.6
+     - 0
+     - +21.2 / +5.8
+     - 0
+     - 0
+     - 6,135
+   * - R26
+     - are_tracker
+     - as above; full sign-off PASS, --release PASS
+     - 19,011
+     - +6.9
+     - 0
+     - +42.1 / +12.8
+     - 0
+     - 0
+     - 3,106
+   * - R26
+     - are_top
+     - wire-length bound of 100 um at global route, tight input-port nets held out; ECO 12 swaps; slew passes (worst 0.2871 ns); make run's sign-off FAIL on the stale slew row and OPEN record; after the row's removal and --record: --release PASS (30 checks)
+     - 13,181
+     - +4.8
+     - 0
+     - +36.9 / +10.1
+     - 0
+     - 0
+     - 3,867
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only

@@ -21,57 +21,64 @@ The targets of the specification are listed below with what the runs measured,
 in the runs named (records in `runs/`). The routed figures are sign-off's
 (`signoff run`, extracted, at SS, TT and FF), except where a row names an own
 check of the project (`make own-checks`). Every routed figure comes from
-R25 (`runs/R25-clean-make-signoff.rst`): one `make signoff` in a clean
-clone of commit ee25545 with an empty build folder, from 10:38 to 14:49,
-whose steps built every level, signed off each level, ran the own checks
-and wrote the excerpts; nothing was run by hand between them. The release
-runs, `make handoff` and the pin-order check ran after it on its databases.
+R26 (`runs/R26-clean-make-signoff.rst`): one `make signoff` in a clean
+clone of commit c3cb721 with an empty build folder, from 18:13 to
+23:14 (make's exit status 2, from the top's sign-off step), whose steps built every level, signed off each level, ran the own
+checks and wrote the excerpts; nothing was run by hand between them. The
+top's record figures, the release runs of every level, `make handoff` and
+the pin-order check ran on its databases beside and after it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R25 (bench in every full sign-off) |
-| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R25 |
-| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R25 |
-| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts | R25 |
-| coverage, lines and branches | 90% | top 100/100%, lane 100/100%, tracker 100/100% | R25 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 19; lane 30, 19; tracker 28, 20 | R18 (drawn again in every full sign-off, R25 passes) |
-| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +6.9 / +12.8 ps; top +18.4 / +4.0 ps | R25 |
-| flat setup and hold across levels (own check) | no negative slack | func: setup +7.0 ps SS, hold +21.2 ps SS and +4.0 ps FF; shift passes; every partition port path at least +15.8 ps hold | R25 (`runs/reports/flat_timing.txt`) |
-| core insertion delay (own flat clock report) | at most 595 ps | 560.6 ps SS, 435.7 ps TT, 366.8 ps FF at the latest sink | R25 (`runs/reports/flat_clocks.txt`) |
-| core skew, all levels (own flat clock report) | at most 100 ps | 98.8 ps SS, 91.8 ps TT, 88.7 ps FF over 18,738 core sinks (R23: 96.3 ps SS); sign-off's clocks check passes at every level | R25 |
-| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.30%, top 9.20%; whole engine 7.38% | R25 (`scripts/cell_shares.py`) |
-| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 3.20%, top 0% | R25 |
-| slew at SS, TT, FF | at most 0.32 ns | lane and tracker pass; top 16 pins over at SS and 5 at TT and FF, worst 0.3772 ns (miss, `signoff/pending`; R23: 12 pins, 0.4505 ns) | R25 |
-| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.360%, top 2.19% at the worse rail | R25 |
-| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 179.2 mW, most of it in the register files' typical-only views | R25 |
-| DRC, LVS | clean | every level clean | R25 |
-| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists; four-state reset passes | R25 (`runs/reports/scan_and_reset.txt`) |
-| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,011, 13,181; placed and routed 54,167, 23,715 and 20,904 | R25 |
-| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R25 |
+| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R26 (bench in every full sign-off) |
+| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R26 |
+| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R26 |
+| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts | R26 |
+| coverage, lines and branches | 90% | top 100/100%, lane 100/100%, tracker 100/100% | R26 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 19; lane 30, 19; tracker 28, 20 | R18 (drawn again in every full sign-off, R26 passes) |
+| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +6.9 / +12.8 ps; top +4.8 / +10.1 ps | R26 |
+| flat setup and hold across levels (own check) | no negative slack | func: setup +7.0 ps SS, hold +21.2 ps SS and +5.8 ps FF; shift passes | R26 (`runs/reports/flat_timing.txt`) |
+| core insertion delay (own flat clock report) | at most 595 ps | 564.5 ps SS, 440.5 ps TT, 370.7 ps FF at the latest sink | R26 (`runs/reports/flat_clocks.txt`) |
+| core skew, all levels (own flat clock report) | at most 100 ps | 96.9 ps SS, 91.6 ps TT, 88.2 ps FF over 18,738 core sinks (R25: 98.8 ps SS); sign-off's clocks check passes at every level | R26 |
+| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.30%, top 8.18%; whole engine 7.28% | R26 (`scripts/cell_shares.py`) |
+| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 3.20%, top 0% | R26 |
+| slew at SS, TT, FF | at most 0.32 ns | every level passes; top worst 0.2871 ns at SS (R25: 16 pins over, 0.3772 ns) | R26 |
+| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.360%, top 2.20% at the worse rail | R26 |
+| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 180.0 mW, most of it in the register files' typical-only views | R26 |
+| DRC, LVS | clean | every level clean | R26 |
+| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists; four-state reset passes | R26 (`runs/reports/scan_and_reset.txt`) |
+| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,011, 13,181; placed and routed 54,167, 23,715 and 22,441 | R26 |
+| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R26 |
 
 The design is larger than the requirements' estimate of about 125,000
 placed cells: four lanes of 54,167, the tracker's 23,715 and the top's
-20,904 (R25) give 261,287. The lanes carry eight FP32 adders each (about
+22,441 (R26) give 262,824. The lanes carry eight FP32 adders each (about
 4,700 cells an adder), which the rate of one beat per cycle needs.
 
 ## Status
 
-Figures from commit ee25545, run R25 (`runs/R25-clean-make-signoff.rst`).
-Run R26 (`runs/R26-clean-make-signoff.rst`: `make signoff` from a clean
-checkout of c3cb721, which bounds the top's repeater spacing at global
-route against the slew miss) is under way; its partitions gave figures
-equal to R25's and SIGNOFF PASS, also under `--release`. Until its top is
-recorded, the figures here remain R25's.
-Not signed off as a whole. The lane and the tracker give SIGNOFF PASS, and
-SIGNOFF PASS under `signoff run --release` (R25). The top gives SIGNOFF
-OPEN (28 checks passed) with 16 slew pins at SS over the 0.32 ns limit
-(worst 0.3772 ns; 5 pins at TT and FF) and its record figures moved, both
-in `signoff/pending`; its setup (+18.4 ps), hold (+4.0 ps), clocks, DRC,
-LVS, IR and levels pass. Every own check passes on R25's sign-off exports,
-flat timing and the 100 ps core skew (98.8 ps at SS) among them. The RTL
-is frozen at commit 882da4c (specification, section 15); the one later
-change (1ebae45, narrowed after it) keeps `res_ready` out of the egress
-skid gates' enables.
+Figures from run R26 (`runs/R26-clean-make-signoff.rst`): `make signoff`
+from a clean checkout of commit c3cb721 built every database; the top's
+record figures and the release runs ran at commit 6a39eb0 on those
+databases (later commits change documents only). Every level
+gives SIGNOFF PASS under `signoff run --release` on R26's databases: the
+lane and the tracker (also in the make run itself), and the top (30
+checks passed) once its stale pending row was removed and its figures
+recorded, as below. `signoff/pending` is empty.
+
+In `make signoff` itself (R26) the lane and the tracker gave SIGNOFF PASS;
+the top gave SIGNOFF FAIL with 28 checks passed: its electrical check
+failed on the pending row of the slew miss, under which nothing failed any
+more (sign-off fails a stale row: "remove the row"), and its record was
+OPEN, the recorded figures being an early run's. Both were then settled as
+sign-off asks: the stale row removed (9068afc) and the top's figures
+recorded from R26's databases (`signoff run --record --only
+size,placement,routing,power,slack,constrained,exceptions`, 6a39eb0). So
+no single `make signoff` has yet given SIGNOFF PASS at the top; one from a
+clean checkout of 6a39eb0 or later has not been run. Every own check passes on R26's sign-off exports (step own-checks of the make run), flat timing and the 100 ps core skew (96.9 ps at SS) among them. The RTL is
+frozen at commit 882da4c (specification, section 15); the one later change
+(1ebae45, narrowed after it) keeps `res_ready` out of the egress skid gates'
+enables.
 
 Closed: the specification, interface and integration notes (with the
 budgets as met, clock latencies, power by level, scan chains and resets,
@@ -81,40 +88,26 @@ reference model and case generator; all RTL at full size; the top testbench
 with the tests of R18 (result and credit order, at-most-once delivery
 across a core reset, an APB access racing `rst_n`, the `presetn` rewrite
 sequence); constraints, sign-off configurations and the flow of every level
-through GDS with an ECO stage; one `make signoff` from a clean checkout
-that builds and judges every level and runs every own check (R25); the
-lane and the tracker signed off and released (R25); the top's hold and
-its scan-enable slew (R22's 69 pins); the flat skew; every own check
-with its failure case; the run excerpts; `make handoff` with every view of
-the integration notes, section 6, and the pin-order check, both run on
-R25's databases of every level (pin orders agree within 1 nm, equal to
-`doc/pins`); the release note of 1.0 (`doc/release.rst`).
+through GDS with an ECO stage; `make signoff` from a clean checkout that
+builds and judges every level and runs every own check (R26); every
+level's sign-off and release on R26's databases; the top's slew, by a bound
+of 100 um on the repeater spacing of the global route's repair (the fifth
+attempt, after the four of R22 to R25), with the nets of tight input-port
+paths kept out of the bound; the top's hold and its scan-enable slew; the
+flat skew; every own check with its failure case; the run excerpts; `make
+handoff` with every view of the integration notes, section 6, and the
+pin-order check, both run on R26's databases (pin orders agree within 1 nm, equal to `doc/pins`); the release note of 1.0
+(`doc/release.rst`).
 
-Open (each miss of sign-off stands in `signoff/pending`):
+Open:
 
-* Top slew: 16 pins at SS over 0.32 ns (worst 0.3772 ns at `hold9467/A`),
-  5 at TT and FF, at the far ends of nets across the lanes. Eight nets run
-  125 to 152 um of M2 or M4 unbuffered in the channel between the south and
-  north lane rows, which holds rows: the global route's own view had no
-  slew over the limit (worst about 0.25 ns), so its estimate of such long
-  nets is far under sign-off's figure. Seven run 135 to 207 um of M6 over a lane,
-  where no row lies (one of them driven by a BUFx2 hold buffer). Three
-  attempts have missed it (fanout bound and fitted layer RC; the ECO's slew
-  round; the edge-band blockages, R22 to R25), and a fourth after R25 (a
-  resistance-aware reroute and a slew repair after the input-port hold
-  round: 16 pins, 0.3981 ns before the ECO) gained nothing, so it stays
-  pending with its best figure. Not tried: a wire-length bound or a larger slew margin at
-  the global route's repair, and repeaters in the rows at each lane's far
-  edge on the M6 nets.
-* Top record: setup, hold and power moved from the recorded figures; to be
-  recorded once the top passes. The top has no release run.
-* In R25, `make signoff` exited with status 0 while the top was OPEN: its
-  summary counted a sign-off step as passed when the command ran
-  (`signoff run` ends without an error on SIGNOFF OPEN). After R25 each
-  sign-off step reads its verdict line (`scripts/signoff_verdict.sh`,
-  failure cases in `make signoff-verdict-fails`, part of `make ci`); read
-  on R25's three step logs it passes the lane and the tracker and fails
-  the top. No `make signoff` has run with it yet.
+* No single `make signoff` has given SIGNOFF PASS at the top (see above);
+  the next clean run is the check.
+* In R25, `make signoff` exited with status 0 while the top was OPEN.
+  Since then each sign-off step reads its verdict line
+  (`scripts/signoff_verdict.sh`, failure cases in `make
+  signoff-verdict-fails`, part of `make ci`); in R26 it marked the top's
+  step FAIL, as it should, and make's summary says so.
 * Survivors of the mutant draw: top 97 (bit 27 of a 32-bit counter, 2^27
   events away), lane 99 and tracker 5 (no effect at the ports), tracker 22
   (an order that the interface leaves free), R18.
