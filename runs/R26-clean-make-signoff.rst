@@ -181,7 +181,8 @@ every check passes.
   from the step's table). SLVT 13.69 %, 3.20 %, 0 % of cells.
 * Scan: 25 of 25 chains shift; four-state reset passes
   (``runs/reports/scan_and_reset.txt``).
-* Port slack (``make port-slack CHECK_FROM=signoff`` after the run): PORT_SLACK
+* Port slack (``make port-slack CHECK_FROM=signoff`` after the run, 23:19
+  to 23:24): equal line for line to R25's (``runs/reports/port_slack.txt``).
 
 Hand-off
 ========

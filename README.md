@@ -23,8 +23,9 @@ in the runs named (records in `runs/`). The routed figures are sign-off's
 check of the project (`make own-checks`). Every routed figure comes from
 R26 (`runs/R26-clean-make-signoff.rst`): one `make signoff` in a clean
 clone of commit c3cb721 with an empty build folder, from 18:13 to
-23:14 (make's exit status 2, from the top's sign-off step), whose steps built every level, signed off each level, ran the own
-checks and wrote the excerpts; nothing was run by hand between them. The
+23:14 (make's exit status 2, from the top's sign-off step), whose steps
+built every level, signed off each level, ran the own checks and wrote the
+excerpts; nothing was run by hand between them. The
 top's record figures, the release runs of every level, `make handoff` and
 the pin-order check ran on its databases beside and after it.
 
@@ -58,9 +59,10 @@ placed cells: four lanes of 54,167, the tracker's 23,715 and the top's
 ## Status
 
 Figures from run R26 (`runs/R26-clean-make-signoff.rst`): `make signoff`
-from a clean checkout of commit c3cb721 built every database; the top's
-record figures and the release runs ran at commit 6a39eb0 on those
-databases (later commits change documents only). Every level
+from a clean checkout of commit c3cb721 built every database; the
+partitions' release runs ran in that clone at c3cb721, the top's record
+figures and its release run at commit 6a39eb0 on the same databases (later
+commits change documents only). Every level
 gives SIGNOFF PASS under `signoff run --release` on R26's databases: the
 lane and the tracker (also in the make run itself), and the top (30
 checks passed) once its stale pending row was removed and its figures
@@ -75,7 +77,9 @@ sign-off asks: the stale row removed (9068afc) and the top's figures
 recorded from R26's databases (`signoff run --record --only
 size,placement,routing,power,slack,constrained,exceptions`, 6a39eb0). So
 no single `make signoff` has yet given SIGNOFF PASS at the top; one from a
-clean checkout of 6a39eb0 or later has not been run. Every own check passes on R26's sign-off exports (step own-checks of the make run), flat timing and the 100 ps core skew (96.9 ps at SS) among them. The RTL is
+clean checkout of 6a39eb0 or later has not been run. Every own check
+passes on R26's sign-off exports (step own-checks of the make run), flat
+timing and the 100 ps core skew (96.9 ps at SS) among them. The RTL is
 frozen at commit 882da4c (specification, section 15); the one later change
 (1ebae45, narrowed after it) keeps `res_ready` out of the egress skid gates'
 enables.
@@ -96,13 +100,26 @@ attempt, after the four of R22 to R25), with the nets of tight input-port
 paths kept out of the bound; the top's hold and its scan-enable slew; the
 flat skew; every own check with its failure case; the run excerpts; `make
 handoff` with every view of the integration notes, section 6, and the
-pin-order check, both run on R26's databases (pin orders agree within 1 nm, equal to `doc/pins`); the release note of 1.0
+pin-order check, both run on R26's databases (pin orders agree within 1
+nm, equal to `doc/pins`); the release note of 1.0
 (`doc/release.rst`).
 
 Open:
 
 * No single `make signoff` has given SIGNOFF PASS at the top (see above);
   the next clean run is the check.
+* The top's setup margin fell from +18.4 ps (R25) to +4.8 ps at SS: the
+  bound adds about 1,540 repeaters to the top (22,441 cells against
+  20,904), and the internal path from `u_egress.read_ptr[0]` into
+  `u_egress.out_word` read -8.2 ps at global route, where R25's did not
+  appear; the ECO's swaps closed it.
+* The integration notes' tables of clock latencies per partition and of
+  port-budget slack keep R25's figures; R26 changed only the top's repair,
+  and its flat figures are in `runs/reports/`.
+* The top's record was written with `--only
+  size,placement,routing,power,slack,constrained,exceptions`, the checks
+  whose figures are recorded; the bench figures kept their recorded values,
+  which R26's full runs matched.
 * In R25, `make signoff` exited with status 0 while the top was OPEN.
   Since then each sign-off step reads its verdict line
   (`scripts/signoff_verdict.sh`, failure cases in `make
