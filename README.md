@@ -183,8 +183,9 @@ verdict reader, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, `signoff run --early` at
 every level, the lane through global placement and the floorplan check on it,
 and the floorplan check on a bad input, which must fail. From a clean clone
-of ec177c6 with an empty HOME it passed in 728 s (`.ci/run`, rc 0), with
-analysis sessions of up to four threads running beside it.
+of 7766651 with an empty HOME it passed in about 11 minutes (`.ci/run`, rc
+0, 23:20 to 23:31), with the port-slack check and the top's picture
+running beside it; the later commits change documents only.
 
 `build/` holds every result and is not committed. A stage of the flow is run
 again when the content of its inputs changes.
