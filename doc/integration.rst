@@ -316,7 +316,7 @@ sign-off's port-skew check requires.
 2.1 Budgets as met
 ------------------
 
-The table gives, for run R25, the slack that each partition keeps inside
+The table gives, for run R26, the slack that each partition keeps inside
 its budgets (``make port-slack`` on its final netlist and sign-off's
 parasitics, under its own constraints in func mode) and the slack of the
 same ports in the flat timing of all levels (``make check-flat-timing
@@ -337,46 +337,46 @@ SS and hold at FF.
      - inputs
      - setup
      - 12.0 ps (``in_addr[1]``)
-     - 198.8 ps (``u_lane2``, into a register file's address)
+     - 107.4 ps (``u_lane2``, into the input address register ``u_in.addr_s3``)
    * - ``are_lane``
      - inputs
      - hold
      - 16.9 ps (a scan input)
-     - 43.1 ps (``u_lane2``, a scan input)
+     - 57.3 ps (``u_lane2``, a scan input)
    * - ``are_lane``
      - outputs
      - setup
      - 101.3 ps (``res_data[6]``)
-     - 572.9 ps (``u_lane2``, ``scan_out``)
+     - 553.4 ps (``u_lane2``, ``scan_out``)
    * - ``are_lane``
      - outputs
      - hold
      - 8.8 ps (``scan_out[1]``)
-     - 18.7 ps (``u_lane2`` into the egress skid buffer)
+     - 15.9 ps (``u_lane1`` into the egress skid buffer)
    * - ``are_tracker``
      - inputs
      - setup
      - 8.2 ps (``in_slot[0]``, a register file's address)
-     - 397.6 ps (into a register file's read enable)
+     - 442.2 ps (into a register file's read enable)
    * - ``are_tracker``
      - inputs
      - hold
      - 20.1 ps (a scan input)
-     - 28.3 ps (a scan input)
+     - 31.0 ps (a scan input)
    * - ``are_tracker``
      - outputs
      - setup
      - 124.4 ps (``dec_accum``)
-     - 363.2 ps (into ``u_lane2``)
+     - 407.5 ps (into ``u_lane0``)
    * - ``are_tracker``
      - outputs
      - hold
      - 17.3 ps (``hdr_data[20]``)
-     - 15.8 ps (into the command-message output register)
+     - 12.8 ps (into the egress output register ``u_egress.out_word``)
 
 Inside its budgets each partition keeps 8.2 to 20.1 ps at its tightest
 ports, as its own run repairs only to its margins. Across the levels every
-port path has at least 15.8 ps of hold and 198.8 ps of setup: the top's
+port path has at least 12.8 ps of hold and 107.4 ps of setup: the top's
 side keeps the rest of each budget.
 
 
@@ -554,11 +554,7 @@ edge has no pins.
 4. Clock latencies
 ==================
 
-Run R26 changed only the top's repair at global route; its flat clock
-report (``runs/reports/flat_clocks.txt``) gives a latest core insertion of
-564.5 ps at SS (R25: 560.6 ps) and a skew over all core sinks of 96.9 ps;
-the table below has not been read again on R26 and keeps R25's figures.
-The planned latencies of ``clk`` at SS are given below with those of run R25,
+The planned latencies of ``clk`` at SS are given below with those of run R26,
 from the project's flat clock report on the final netlists and sign-off's
 parasitics of every level (``make check-clocks CHECK_FROM=signoff``, excerpt
 in ``runs/reports/flat_clocks.txt``) and from each partition's own sign-off
@@ -573,17 +569,17 @@ against the latency of the last row.
 
    * - Path
      - Planned
-     - Measured, SS (R25)
+     - Measured, SS (R26)
    * - top ``clk`` pin to each partition's ``clk`` pin
      - about 300 ps
-     - lanes 208.4 to 211.4 ps, tracker 285.4 ps (flat mean of the
+     - lanes 214.3 to 217.8 ps, tracker 287.2 ps (flat mean of the
        partition's flops less its own mean)
    * - lane ``clk`` pin to its flops
      - about 250 ps
      - 278.7 ps mean, 93.3 ps spread
    * - lane ``clk`` pin to its register files
      - 0 to 20 ps before its flops
-     - 12.8 to 22.7 ps after the mean of its flops
+     - 12.8 to 22.8 ps after the mean of its flops
    * - tracker ``clk`` pin to its flops
      - about 250 ps
      - 235.1 ps mean, 45.3 ps spread
@@ -592,13 +588,13 @@ against the latency of the last row.
      - 33.0 to 40.1 ps after the mean of its flops
    * - top ``clk`` pin to the top's flops
      - about 550 ps
-     - 522.2 ps mean (492.6 to 553.9 ps)
+     - 529.7 ps mean (501.5 to 556.0 ps)
    * - engine ``clk`` port to any core sink, latest
      - at most 595 ps
-     - 560.6 ps (SS), 435.7 ps (TT), 366.8 ps (FF)
+     - 564.5 ps (SS), 440.5 ps (TT), 370.7 ps (FF)
    * - skew over all 18,738 core sinks, flat
      - at most 100 ps
-     - 98.8 ps (SS), 91.8 ps (TT), 88.7 ps (FF)
+     - 96.9 ps (SS), 91.6 ps (TT), 88.2 ps (FF)
 
 The register files are clocked after the mean of their partition's flops,
 not before it as planned; the partitions' own sign-off passes hold into and

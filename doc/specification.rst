@@ -1087,5 +1087,5 @@ resized from the partitions' areas at 54% utilization (section 11.4).
      - R26
    * - skew over all core sinks, SS, TT, FF
      - at most 100 ps
-     - 98.8, 91.8, 88.7 ps
-     - R25
+     - 96.9, 91.6, 88.2 ps
+     - R26

@@ -85,7 +85,7 @@ frozen at commit 882da4c (specification, section 15); the one later change
 enables.
 
 Closed: the specification, interface and integration notes (with the
-budgets as met, clock latencies, power by level, scan chains and resets,
+budgets as met and clock latencies, both read on R26's own-check outputs, power by level, scan chains and resets,
 the figures that rest on typical-only views, and the design's size); both
 review tables and the model check's finding; the two Murphi models; the
 reference model and case generator; all RTL at full size; the top testbench
@@ -113,9 +113,6 @@ Open:
   20,904), and the internal path from `u_egress.read_ptr[0]` into
   `u_egress.out_word` read -8.2 ps at global route, where R25's did not
   appear; the ECO's swaps closed it.
-* The integration notes' tables of clock latencies per partition and of
-  port-budget slack keep R25's figures; R26 changed only the top's repair,
-  and its flat figures are in `runs/reports/`.
 * The top's record was written with `--only
   size,placement,routing,power,slack,constrained,exceptions`, the checks
   whose figures are recorded; the bench figures kept their recorded values,
