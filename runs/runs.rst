@@ -423,6 +423,36 @@ routed level its final cell area.
      - 0
      - 0
      - 3,867
+   * - R27
+     - are_lane
+     - make signoff from a clean checkout at a182578 (flow inputs of c3cb721); full sign-off PASS, --release PASS; equal to R26
+     - 39,939
+     - +7.6
+     - 0
+     - +21.2 / +5.8
+     - 0
+     - 0
+     - 6,135
+   * - R27
+     - are_tracker
+     - as above; full sign-off PASS, --release PASS; equal to R26
+     - 19,011
+     - +6.9
+     - 0
+     - +42.1 / +12.8
+     - 0
+     - 0
+     - 3,106
+   * - R27
+     - are_top
+     - as above; full sign-off PASS in the make run (30 checks), record 21 of 21; --release running at the time of this row; equal to R26
+     - 13,181
+     - +4.8
+     - 0
+     - +36.9 / +10.1
+     - 0
+     - 0
+     - 3,867
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only

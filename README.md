@@ -21,71 +21,59 @@ The targets of the specification are listed below with what the runs measured,
 in the runs named (records in `runs/`). The routed figures are sign-off's
 (`signoff run`, extracted, at SS, TT and FF), except where a row names an own
 check of the project (`make own-checks`). Every routed figure comes from
-R26 (`runs/R26-clean-make-signoff.rst`): one `make signoff` in a clean
-clone of commit c3cb721 with an empty build folder, from 18:13 to
-23:14 (make's exit status 2, from the top's sign-off step), whose steps
-built every level, signed off each level, ran the own checks and wrote the
-excerpts; nothing was run by hand between them. The
-top's record figures, the release runs of every level, `make handoff` and
-the pin-order check ran on its databases beside and after it.
+R27 (`runs/R27-clean-make-signoff.rst`): one `make signoff` in a clean
+clone of commit a182578 (tag v1.0) with an empty build folder, from 23:46
+to 04:50 (make's exit status 0), whose steps built every level, signed off
+each level (SIGNOFF PASS at all three), ran the own checks and wrote the
+excerpts; nothing was run by hand between them. Its figures equal R26's
+(`runs/R26-clean-make-signoff.rst`), sign-off's report of each level
+differing only in the RTL simulation's run time. The partitions' release
+runs, `make handoff`, the pin-order check and the picture ran in the same
+clone on its databases beside it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R26 (bench in every full sign-off) |
-| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R26 |
-| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R26 |
-| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts | R26 |
-| coverage, lines and branches | 90% | top 100/100%, lane 100/100%, tracker 100/100% | R26 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 19; lane 30, 19; tracker 28, 20 | R18 (drawn again in every full sign-off, R26 passes) |
-| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +6.9 / +12.8 ps; top +4.8 / +10.1 ps | R26 |
-| flat setup and hold across levels (own check) | no negative slack | func: setup +7.0 ps SS, hold +21.2 ps SS and +5.8 ps FF; shift passes | R26 (`runs/reports/flat_timing.txt`) |
-| core insertion delay (own flat clock report) | at most 595 ps | 564.5 ps SS, 440.5 ps TT, 370.7 ps FF at the latest sink | R26 (`runs/reports/flat_clocks.txt`) |
-| core skew, all levels (own flat clock report) | at most 100 ps | 96.9 ps SS, 91.6 ps TT, 88.2 ps FF over 18,738 core sinks (R25: 98.8 ps SS); sign-off's clocks check passes at every level | R26 |
-| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.30%, top 8.18%; whole engine 7.28% | R26 (`scripts/cell_shares.py`) |
-| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 3.20%, top 0% | R26 |
-| slew at SS, TT, FF | at most 0.32 ns | every level passes; top worst 0.2871 ns at SS (R25: 16 pins over, 0.3772 ns) | R26 |
-| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.360%, top 2.20% at the worse rail | R26 |
-| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 180.0 mW, most of it in the register files' typical-only views | R26 |
-| DRC, LVS | clean | every level clean | R26 |
-| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists; four-state reset passes | R26 (`runs/reports/scan_and_reset.txt`) |
-| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,011, 13,181; placed and routed 54,167, 23,715 and 22,441 | R26 |
-| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R26 |
+| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R27 (bench in every full sign-off) |
+| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R27 |
+| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R27 |
+| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts | R27 |
+| coverage, lines and branches | 90% | top 100/100%, lane 100/100%, tracker 100/100% | R27 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 19; lane 30, 19; tracker 28, 20 | R18 (drawn again in every full sign-off, R27 passes) |
+| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +6.9 / +12.8 ps; top +4.8 / +10.1 ps | R27 |
+| flat setup and hold across levels (own check) | no negative slack | func: setup +7.0 ps SS, hold +21.2 ps SS and +5.8 ps FF; shift passes | R27 (`runs/reports/flat_timing.txt`) |
+| core insertion delay (own flat clock report) | at most 595 ps | 564.5 ps SS, 440.5 ps TT, 370.7 ps FF at the latest sink | R27 (`runs/reports/flat_clocks.txt`) |
+| core skew, all levels (own flat clock report) | at most 100 ps | 96.9 ps SS, 91.6 ps TT, 88.2 ps FF over 18,738 core sinks (R25: 98.8 ps SS); sign-off's clocks check passes at every level | R27 |
+| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.30%, top 8.18%; whole engine 7.28% | R27 (`scripts/cell_shares.py`) |
+| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 3.20%, top 0% | R27 |
+| slew at SS, TT, FF | at most 0.32 ns | every level passes; top worst 0.2871 ns at SS (R25: 16 pins over, 0.3772 ns) | R27 |
+| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.360%, top 2.20% at the worse rail | R27 |
+| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 180.0 mW, most of it in the register files' typical-only views | R27 |
+| DRC, LVS | clean | every level clean | R27 |
+| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists; four-state reset passes | R27 (`runs/reports/scan_and_reset.txt`) |
+| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,011, 13,181; placed and routed 54,167, 23,715 and 22,441 | R27 |
+| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R27 |
 
 The design is larger than the requirements' estimate of about 125,000
 placed cells: four lanes of 54,167, the tracker's 23,715 and the top's
-22,441 (R26) give 262,824. The lanes carry eight FP32 adders each (about
+22,441 (R27) give 262,824. The lanes carry eight FP32 adders each (about
 4,700 cells an adder), which the rate of one beat per cycle needs.
 
 ## Status
 
-Figures from run R26 (`runs/R26-clean-make-signoff.rst`): `make signoff`
-from a clean checkout of commit c3cb721 built every database; the
-partitions' release runs ran in that clone at c3cb721, the top's record
-figures and its release run at commit 6a39eb0 on the same databases (later
-commits change documents only). Every level
-gives SIGNOFF PASS under `signoff run --release` on R26's databases: the
-lane and the tracker (also in the make run itself), and the top (30
-checks passed) once its stale pending row was removed and its figures
-recorded, as below. `signoff/pending` is empty.
-
-In `make signoff` itself (R26) the lane and the tracker gave SIGNOFF PASS;
-the top gave SIGNOFF FAIL with 28 checks passed: its electrical check
-failed on the pending row of the slew miss, under which nothing failed any
-more (sign-off fails a stale row: "remove the row"), and its record was
-OPEN, the recorded figures being an early run's. Both were then settled as
-sign-off asks: the stale row removed (9068afc) and the top's figures
-recorded from R26's databases (`signoff run --record --only
-size,placement,routing,power,slack,constrained,exceptions`, 6a39eb0). So
-no single `make signoff` has yet given SIGNOFF PASS at the top; one from a
-clean checkout of 6a39eb0 or later has not been run. Every own check
-passes on R26's sign-off exports (step own-checks of the make run), flat
-timing and the 100 ps core skew (96.9 ps at SS) among them. The RTL is
-frozen at commit 882da4c (specification, section 15); the one later change
-(1ebae45, narrowed after it) keeps `res_ready` out of the egress skid gates'
-enables.
+Figures from run R27 (`runs/R27-clean-make-signoff.rst`): `make signoff`
+from a clean checkout of commit a182578 with an empty build folder built
+every level to GDS with its ECO, and gave SIGNOFF PASS on the lane (29
+checks), the tracker (29) and the top (30); every own check passed in the
+same run, and make exited with status 0. `signoff/pending` is empty. The
+partitions' release runs (`signoff run --release`) passed on R27's
+databases too; the top's release run passed on R26's, whose figures R27
+repeats exactly. The RTL is frozen at commit 882da4c (specification,
+section 15); the one later change (1ebae45, narrowed after it) keeps
+`res_ready` out of the egress skid gates' enables.
 
 Closed: the specification, interface and integration notes (with the
-budgets as met and clock latencies, both read on R26's own-check outputs, power by level, scan chains and resets,
+budgets as met and clock latencies, both read on R26's own-check outputs
+and equal on R27's, power by level, scan chains and resets,
 the figures that rest on typical-only views, and the design's size); both
 review tables and the model check's finding; the two Murphi models; the
 reference model and case generator; all RTL at full size; the top testbench
@@ -93,21 +81,19 @@ with the tests of R18 (result and credit order, at-most-once delivery
 across a core reset, an APB access racing `rst_n`, the `presetn` rewrite
 sequence); constraints, sign-off configurations and the flow of every level
 through GDS with an ECO stage; `make signoff` from a clean checkout that
-builds and judges every level and runs every own check (R26); every
-level's sign-off and release on R26's databases; the top's slew, by a bound
+builds and judges every level and runs every own check, with SIGNOFF
+PASS at every level (R27); every level's release run; the top's slew, by a bound
 of 100 um on the repeater spacing of the global route's repair (the fifth
 attempt, after the four of R22 to R25), with the nets of tight input-port
 paths kept out of the bound; the top's hold and its scan-enable slew; the
 flat skew; every own check with its failure case; the run excerpts; `make
 handoff` with every view of the integration notes, section 6, and the
-pin-order check, both run on R26's databases (pin orders agree within 1
+pin-order check, both run on R27's databases (pin orders agree within 1
 nm, equal to `doc/pins`); the release note of 1.0
 (`doc/release.rst`).
 
 Open:
 
-* No single `make signoff` has given SIGNOFF PASS at the top (see above);
-  the next clean run is the check.
 * The top's setup margin fell from +18.4 ps (R25) to +4.8 ps at SS: the
   bound adds about 1,540 repeaters to the top (22,441 cells against
   20,904), and the internal path from `u_egress.read_ptr[0]` into
@@ -115,13 +101,14 @@ Open:
   appear; the ECO's swaps closed it.
 * The top's record was written with `--only
   size,placement,routing,power,slack,constrained,exceptions`, the checks
-  whose figures are recorded; the bench figures kept their recorded values,
-  which R26's full runs matched.
+  whose figures are recorded, from R26's databases; the bench figures kept
+  their recorded values, which R26's and R27's full runs matched. R27's
+  record check passed (21 of 21 items within 2 %).
 * In R25, `make signoff` exited with status 0 while the top was OPEN.
   Since then each sign-off step reads its verdict line
   (`scripts/signoff_verdict.sh`, failure cases in `make
   signoff-verdict-fails`, part of `make ci`); in R26 it marked the top's
-  step FAIL, as it should, and make's summary says so.
+  step FAIL, as it should, and in R27 every step passed.
 * Survivors of the mutant draw: top 97 (bit 27 of a 32-bit counter, 2^27
   events away), lane 99 and tracker 5 (no effect at the ports), tracker 22
   (an order that the interface leaves free), R18.
