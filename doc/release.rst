@@ -55,6 +55,18 @@ of the make run): flat timing of all levels (func setup +7.0 ps SS, hold
 at every level (7.28 % over the whole engine), SLVT at most 13.69 %, all 25
 scan chains, four-state reset.
 
+Rebuilt from the tag
+====================
+
+Run R27 (``runs/R27-clean-make-signoff.rst``) ran ``make signoff`` once
+from a clean clone of the tagged commit a182578 with an empty build
+folder, from 23:46 to 04:50: make exited with status 0, with SIGNOFF PASS
+on the lane (29 checks), the tracker (29) and the top (30) in the make run
+itself and every own check passing. Every sign-off figure and every own
+check's report equals R26's above, and each level gives SIGNOFF PASS under
+``--release`` on R27's databases too, so the release databases can be
+rebuilt from the tag by that one command.
+
 Hand-off views
 ==============
 

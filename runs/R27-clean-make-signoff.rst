@@ -75,7 +75,10 @@ Mutant draw: 2 of 2 items pass; the one control survivor reported is 97,
 bit 27 of the STALE counter's increment (R18). Excerpt
 ``runs/reports/are_top_signoff.txt``.
 
-The top's release run on this run's databases (``signoff run signoff/are_top.toml --release --out build/signoff/are_top_release -j 4``) started at 04:32, beside the own checks.
+The top's release run on the same databases, in the clone beside the own
+checks (``signoff run signoff/are_top.toml --release --out
+build/signoff/are_top_release -j 4``, 04:32 to 05:20): SIGNOFF PASS, 30
+checks passed, with the figures above.
 
 Own checks
 ==========
@@ -122,7 +125,11 @@ with an empty build folder, gives SIGNOFF PASS at every level and the own
 checks pass. Against R26 the only differences are the inputs that sign-off
 itself reads (the empty ``signoff/pending`` and the recorded figures of
 the top); the flow's results repeated exactly at the pinned thread counts
-(lane 8, tracker 4, top 8).
+(lane 8, tracker 4, top 8). Every level also gives SIGNOFF PASS under
+``--release`` on this run's databases.
+
+A CI dry run from a clean clone of 2038a7f (the commit that adds this
+record) with an empty HOME passed (rc 0, 04:58 to 05:10).
 
 Left as they were: the top's setup margin of +4.8 ps at SS (R25 +18.4 ps,
 see R26), and the survivors of the mutant draw (R18).

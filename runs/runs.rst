@@ -445,7 +445,7 @@ routed level its final cell area.
      - 3,106
    * - R27
      - are_top
-     - as above; full sign-off PASS in the make run (30 checks), record 21 of 21; --release running at the time of this row; equal to R26
+     - as above; full sign-off PASS in the make run (30 checks), record 21 of 21; --release PASS; equal to R26
      - 13,181
      - +4.8
      - 0

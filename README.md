@@ -64,10 +64,10 @@ Figures from run R27 (`runs/R27-clean-make-signoff.rst`): `make signoff`
 from a clean checkout of commit a182578 with an empty build folder built
 every level to GDS with its ECO, and gave SIGNOFF PASS on the lane (29
 checks), the tracker (29) and the top (30); every own check passed in the
-same run, and make exited with status 0. `signoff/pending` is empty. The
-partitions' release runs (`signoff run --release`) passed on R27's
-databases too; the top's release run passed on R26's, whose figures R27
-repeats exactly. The RTL is frozen at commit 882da4c (specification,
+same run, and make exited with status 0. `signoff/pending` is empty. Each
+level's release run (`signoff run --release`) passed on R27's databases
+too. A CI dry run from a clean clone of 2038a7f with an empty HOME passed
+(rc 0, about 12 minutes); later commits change documents only. The RTL is frozen at commit 882da4c (specification,
 section 15); the one later change (1ebae45, narrowed after it) keeps
 `res_ready` out of the egress skid gates' enables.
 
