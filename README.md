@@ -27,9 +27,9 @@ to 04:50 (make's exit status 0), whose steps built every level, signed off
 each level (SIGNOFF PASS at all three), ran the own checks and wrote the
 excerpts; nothing was run by hand between them. Its figures equal R26's
 (`runs/R26-clean-make-signoff.rst`), sign-off's report of each level
-differing only in the RTL simulation's run time. The partitions' release
-runs, `make handoff`, the pin-order check and the picture ran in the same
-clone on its databases beside it.
+differing only in the RTL simulation's run time. The release runs of
+every level, `make handoff`, the pin-order check and the picture ran in the
+same clone on its databases beside it.
 
 | target | limit | measured | run |
 |---|---|---|---|
