@@ -539,8 +539,9 @@ expected sequence and the current epoch. Each credit sent counts one
 * the configuration has been loaded after a core reset (all 32 slots),
 * software clears it from FAILED.
 
-A credit that is still waiting when its slot opens is not sent. Credits of
-several slots that wait together leave in any order.
+A credit that the core still holds when its slot opens is not sent. Credits
+already queued for the port still leave, however long ``cmsg_ready`` is low.
+Credits of several slots that wait together leave in any order.
 
 5.3 Resend requests
 -------------------
@@ -651,7 +652,9 @@ error, and writes to read-only registers are ignored in the same way.
      - RW
      - 0
      - [3:0] current epoch, advances by one (modulo 16) at the end of each
-       core reset, before the configuration is loaded
+       core reset, before the configuration is loaded. A reset that begins
+       again within 2 ``pclk`` cycles of its end may advance it once for both
+       ends.
    * - 0x20
      - ``STATE_LO``
      - RO
@@ -688,8 +691,10 @@ repeats them at each FREE expiry.
 7.2 Counters
 ------------
 
-The counters are listed below. Each counts the events named in sections 4 to 6
-as the core handles them, a few cycles after the transfer at the pins.
+The counters are listed below. Beats and acknowledgements are counted within 5
+cycles of their transfer at the pins. Results, replays, credits and resend
+requests are counted when the core produces them, which can be long before
+their transfer while the port is stalled.
 
 .. list-table::
    :header-rows: 1
@@ -718,7 +723,8 @@ as the core handles them, a few cycles after the transfer at the pins.
      - first result beats (replay flag 0)
    * - 0x58
      - ``REPLAYS``
-     - replayed result beats (four per replay)
+     - replayed result beats (four per replay, fewer when an acknowledgement
+       cuts it short)
    * - 0x5C
      - ``RESENDS``
      - resend requests sent
@@ -759,9 +765,10 @@ counter's value at the moment the core serves the read.
 --------------------------------
 
 While the core is in reset, APB accesses to any offset complete with
-``pslverr`` and change nothing. The APB side sees the core reset through a
+``pslverr`` in their third access cycle and change nothing. The APB side sees the core reset through a
 synchronizer. An access that starts within 3 ``pclk`` cycles of either
-edge of ``rst_n`` may see either side of it, and is then either refused
+edge of ``rst_n``, or is still under way when it falls, may see either side of
+it, and is then either refused
 without effect or carried out in full. A write that completed without error is
 not lost, because the core gets it again when the configuration is loaded
 after the reset.
@@ -809,8 +816,8 @@ The effect of each reset alone at the ports is given below.
      - After the reset
    * - ``rst_n``
      - From the fourth rising edge of ``clk`` after ``rst_n`` falls,
-       ``ctb_ready``, ``ack_ready``, ``res_valid`` and ``cmsg_valid`` are low.
-       Beats, results, messages and acknowledgements in flight are lost. All
+       ``ctb_ready``, ``ack_ready``, ``res_valid`` and ``cmsg_valid`` are low,
+       so no transfer takes place after that edge. Beats, results, messages and acknowledgements in flight are lost. All
        slots are FREE with sequence 0, and ``FAILED`` and the counters are 0. APB
        accesses are refused (section 7.4).
      - ``EPOCH`` advances and the configuration is loaded. ``ctb_ready`` and
@@ -900,10 +907,9 @@ that the order is free.
    * - Opening beat and FREE expiry of one slot in the same cycle
      - The opening wins, the expiry is dropped and no credit is sent.
    * - Opening beat and a credit of the same slot that is still waiting
-     - A credit still waiting when the core handles the beat is not sent.
-       The order is free for a credit that leaves within a few cycles of
-       the beat's transfer. Such a credit names the sequence that the beat
-       carries and is harmless (section 3.5).
+     - A credit still held by the core when it handles the beat is not sent.
+       One already queued leaves, however late, and names the sequence that
+       the beat carries, which is harmless (section 3.5).
    * - Expiries of several slots together
      - Served one at a time, in free order.
    * - Credits and resend requests waiting together

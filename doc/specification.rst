@@ -488,9 +488,12 @@ the register written, which keeps the core's other values intact after
 A flop in the core, cleared by the core reset, records that the configuration
 has arrived (``cfg_valid``). While it is clear the core asks for a load, and
 ``are_apb`` answers by advancing its copy of ``EPOCH`` and sending the whole
-configuration. The APB side also synchronizes ``rst_n`` itself to learn that
-the core is in reset, and then refuses accesses and abandons any handshake
-under way.
+configuration. The APB side learns of a core reset only from the core's
+link-up flag (``core_link_up`` in ``are_cdc_core``), and while the flag is low
+it refuses accesses and abandons any handshake under way. The core reset clears
+the flag, which crosses to ``pclk`` through the same synchronizer as the
+handshake acknowledge. After the reset the flag rises only once the core has
+seen the request low.
 
 The crossings are listed below. Each has a bound on its delay and no hold
 check, and the multi-bit ones are stable while their handshake samples them.
@@ -505,9 +508,9 @@ check, and the multi-bit ones are stable while their handshake samples them.
    * - ``rst_n``
      - pin, ``clk``
      - ``are_sync``, then the core reset and a register per partition
-   * - ``rst_n``
-     - pin, ``pclk``
-     - ``are_sync``, core-in-reset flag
+   * - link-up flag
+     - ``clk``, ``pclk``
+     - ``are_sync``, with the acknowledge
    * - ``presetn``
      - pin, ``pclk``
      - ``are_sync``
