@@ -239,8 +239,8 @@ configuration has been loaded. Otherwise acknowledgements are not
 back-pressured.
 
 Results leave in the order in which the beats and pseudo-beats that produced
-them were transferred or injected. Credits leave ahead of resend requests that
-wait at the same time.
+them were transferred or injected. While credits and resend requests both wait
+for the port, they leave in turn, one of each.
 
 
 3. Message formats
@@ -913,8 +913,8 @@ that the order is free.
    * - Expiries of several slots together
      - Served one at a time, in free order.
    * - Credits and resend requests waiting together
-     - Credits leave first. Among credits, and among the requests of one
-       expiry, the order is free.
+     - They leave in turn, one of each. Among credits, and among the requests
+       of one expiry, the order is free.
    * - Configuration write and an opening beat
      - The opening captures the mask that the core holds when it handles the
        beat. The order is free for beats near the write's completion, and

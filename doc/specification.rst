@@ -331,6 +331,8 @@ ingress with a pulse in cycle 4.
 A good acknowledgement makes the slot FREE with the next expected sequence,
 clears its row-valid flops, and sends its credit or marks it pending. Pending
 credits are sent one per cycle while the tracker holds credit-queue entries.
+In each cycle the tracker sends a release credit first, then a ready resend
+request, then a pending credit.
 The tracker starts with 8 entries for credits and 8 for resend requests, one
 per entry of the top's two message queues, and gets one back each time an
 entry leaves at the pins.
@@ -464,10 +466,12 @@ results that are on their way while ``res_ready`` travels back.
 8.3 Message queues
 ------------------
 
-``are_cmsg`` holds credits and resend requests in two queues of 8 entries,
-and sends a credit first when both have one. The tracker sends messages
-against its counts of free entries (section 5.3), and the queues cannot
-overflow.
+``are_cmsg`` holds credits and resend requests in two queues of 8 entries.
+While both hold entries, it sends a credit and a resend request in turn. At a
+short ``TIMEOUT`` the FREE expiries can keep the credit queue from running
+empty, and resend requests sent only behind credits would stall the expiry
+service. The tracker sends messages against its counts of free entries
+(section 5.3), and the queues cannot overflow.
 
 
 9. Register path and crossings
@@ -993,6 +997,11 @@ a multiplexer on its data input instead, as 1ebae45 did, put ``res_ready`` on
 537 selects spread over the strip and the middle column, which needed about
 435 ps of buffering after its budget, so that part was taken back. The top's
 flow places the enable logic of that gate at the port's pin instead.
+
+Two later faults, each found by a test that now stands in the top
+testbench, changed the RTL. ``are_apb`` ignores
+``paddr[1:0]``, as the interface's port table says, and the tracker and
+``are_cmsg`` let resend requests and credits leave in turn (section 8.3).
 
 The outline was frozen with the RTL. It follows from the partitions' areas
 at 54% utilization (section 11.4). The lane needs 6,117 um² of cells, taps

@@ -462,6 +462,7 @@ class Engine:
 
     def apb_write(self, address, value):
         """Return True for OKAY, False for pslverr."""
+        address &= 0xFFC
         if self.core_in_reset:
             return False
         value &= 0xFFFFFFFF
@@ -493,6 +494,7 @@ class Engine:
 
     def apb_read(self, address):
         """Return (data, okay)."""
+        address &= 0xFFC
         if self.core_in_reset:
             return 0, False
         if address == REG_CHILD_MASK:

@@ -47,7 +47,7 @@ HOLD_ACCESS   = 1 << 9
 RANDOM        = 1 << 10
 BACK_TO_BACK  = 1 << 11
 OUTCOME       = 1 << 12
-CREDITS_FIRST = 1 << 13
+IN_TURN       = 1 << 13
 
 SYNC_CTB      = 1 << 0
 SYNC_ACK      = 1 << 1
@@ -682,9 +682,10 @@ def run_backpressure():
     case.sync(limit=40000)
     case.cmsg_ready(0)
 
-    # FREE slots expire meanwhile, so credits fill their queue and go out first. The
-    # missing children leave one to four in each group of four, lowest first.
-    case.mark("resend requests wait behind credits while cmsg_ready is low")
+    # FREE slots expire meanwhile, so credits fill their queue and leave in turn with
+    # the requests. The missing children leave one to four in each group of four,
+    # lowest first.
+    case.mark("resend requests and credits wait together while cmsg_ready is low")
     case.configure(timeout=400, child_mask=0xFFFFFFFF)
     case.sync()
     missing = {c: (5 * c) % 15 + 1 for c in range(m.CHILDREN) if c % 4 >= c // 4 % 4}
@@ -918,7 +919,8 @@ def run_core_reset():
 
     # One credit of the reset sits in the output register, eight in the credit queue
     # and the rest in the tracker while cmsg_ready is low. Slot 3 opens once its
-    # credit is queued, and its resend request must leave after all 32 credits.
+    # credit is queued. When cmsg_ready rises, its resend request must follow the
+    # held credit directly, because credits and requests leave in turn.
     case.mark("credits of a core reset and a resend request waiting together")
     case.configure(timeout=300)
     case.cmsg_ready(1, 0, note="cmsg_ready low until further notice")
@@ -926,7 +928,7 @@ def run_core_reset():
     case.wait(300)
     for beat in range(m.BEATS):
         case.send(3, beat, 0, data(3, beat, 0), gate=0)
-    case.timeout(flags=CREDITS_FIRST)
+    case.timeout(flags=IN_TURN)
     case.sync(SYNC_CTB)
     case.wait(400)
     case.cmsg_ready(0, note="cmsg_ready high")
@@ -1053,13 +1055,38 @@ def run_apb_reset():
 
 def run_replay_limit():
     case = Case("replay_limit", 108, "REPLAY_LIMIT 1 and 7, refused values, FAILED slots and "
-                "their software clear", watchdog=80000)
+                "their software clear, limit 7 at TIMEOUT 12 beside idle slots", watchdog=80000)
     rng = case.rng
-    case.configure(timeout=300, child_mask=0x00000003)
 
     def data(slot, beat, child):
         return random_beat(rng)
 
+    # At TIMEOUT 12 the FREE expiries of 30 idle slots set credits faster than the
+    # port sends them. The requests of the OPEN slot must still leave, so that its
+    # scan ends and the expiry service goes on, and both slots fail at limit 7.
+    case.mark("short TIMEOUT with 30 FREE slots: an OPEN and a COMPLETE slot fail")
+    case.configure(timeout=0, replay_limit=7, child_mask=0x00000003)
+    opened, completed = 2, 3
+    for beat in range(m.BEATS):
+        case.send(opened, beat, 0, data(opened, beat, 0))
+    case.use(completed, [0, 1], data, ack=False)
+    case.sync()
+
+    # The expiries are written ahead of the TIMEOUT write, because the first request
+    # can leave before the write's pready.
+    case.engine.apb_write(m.REG_TIMEOUT, 12)
+    for _ in range(7):
+        case.timeout()
+    case.apb_write(m.REG_TIMEOUT, 12, model=False, note="TIMEOUT 12")
+    case.wait(3000)
+    case.sync(SYNC_RESULTS | SYNC_MESSAGES, limit=1, settle=0)
+    case.apb_read(m.REG_FAILED, note=f"slots {opened} and {completed} FAILED")
+    case.read_counters(("results", "replays", "resends", "timeouts"))
+    case.configure(timeout=0)
+    case.clear_failed(1 << opened | 1 << completed)
+    case.sync(SYNC_MESSAGES)
+
+    case.configure(timeout=300, child_mask=0x00000003)
     case.mark("refused limits keep the value")
     for value in (8, 0, 0xFFFFFFFF):
         case.apb_write(m.REG_REPLAY_LIMIT, value, note=f"REPLAY_LIMIT {value:#x} refused")
@@ -1212,6 +1239,25 @@ def run_errors():
     case.apb_read(m.REG_REPLAY_LIMIT)
     case.apb_read(m.REG_EPOCH)
     case.read_states()
+
+    # paddr[1:0] is ignored, so each access acts on the word that holds it
+    case.mark("byte addresses")
+    case.apb_read(0x00D, note="REPLAY_LIMIT")
+    case.apb_read(0x011, note="EPOCH")
+    case.apb_read(0x063, note="CREDITS after the load")
+    case.apb_read(0x00A, note="TIMEOUT")
+    case.apb_write(0x005, 0x00000003, note="CHILD_MASK")
+    case.apb_read(m.REG_CHILD_MASK)
+    case.apb_read(0x007, note="CHILD_MASK")
+    case.apb_write(0x00E, 6, note="REPLAY_LIMIT")
+    case.apb_read(m.REG_REPLAY_LIMIT)
+    case.apb_write(0x00F, 0, note="REPLAY_LIMIT refused")
+    case.apb_read(0x00D, note="REPLAY_LIMIT")
+    case.apb_write(0x023, 0xFFFFFFFF, note="read-only")
+    case.apb_read(0x0FE, note="unmapped")
+    case.apb_write(0x006, 0x0000F00D, note="CHILD_MASK")
+    case.apb_read(0x005, flags=BACK_TO_BACK, note="CHILD_MASK")
+
     case.apb_write(m.REG_CHILD_MASK, 0xA5A5A5A5)
     case.apb_read(m.REG_CHILD_MASK)
     case.apb_write(m.REG_TIMEOUT, 0xFFFFFFFF)

@@ -515,6 +515,19 @@ def test_replay_limit_register():
     assert e.apb_read(m.REG_REPLAY_LIMIT) == (1, True)
 
 
+def test_byte_addresses_ignore_the_low_bits():
+    e = m.Engine()
+    assert e.apb_read(0x00D) == (3, True)
+    assert e.apb_read(0x011) == (1, True)
+    assert e.apb_read(0x063) == (32, True)
+    assert e.apb_write(0x005, 0x3)
+    assert e.apb_read(m.REG_CHILD_MASK) == (0x3, True)
+    assert e.apb_read(0x007) == (0x3, True)
+    assert not e.apb_write(0x00F, 0)
+    assert e.apb_read(0x00E) == (3, True)
+    assert e.apb_read(0x0FE) == (0, True)
+
+
 def test_status_and_counter_registers():
     e = engine(child_mask=0x1)
     fill_slot(e, 17, [0])

@@ -45,7 +45,7 @@ module are_top_tb;
   localparam int F_RANDOM        = 10;
   localparam int F_BACK_TO_BACK  = 11;
   localparam int F_OUTCOME       = 12;
-  localparam int F_CREDITS_FIRST = 13;
+  localparam int F_IN_TURN       = 13;
 
   // Limits of the bench
   localparam longint RESET_ENTRY_CYCLES  = 6;
@@ -736,16 +736,15 @@ module are_top_tb;
     end
   endfunction
 
-  // A resend request marked so must leave after every credit expected before it
-  function automatic void check_credits_first(int i);
-    for (int j = 0; j < i; j++) begin
-      if (op_of(j) == OP_EXPECT_CMSG && line_state[j] == LINE_OPEN && required(j)) begin
-        logic [31:0] waiting = arg0_of(j);
-        if (waiting[1:0] == 2'd1)
-          fail($sformatf("resend request (line %0d) left ahead of a waiting credit (line %0d): %s",
-                         i, j, message_text(waiting)));
-      end
-    end
+  // Credits and resend requests that wait together leave in turn, so a marked
+  // request may follow only one credit once cmsg_ready has risen, the one that
+  // was held at the pins.
+  longint credits_since_ready_low = 0;
+
+  function automatic void check_in_turn(int i);
+    if (cmsg_data[1:0] == 2'd2 && credits_since_ready_low > 1)
+      fail($sformatf("resend request (line %0d) left after %0d credits since cmsg_ready was last low, at most 1 may go ahead: %s",
+                     i, credits_since_ready_low, message_text(cmsg_data)));
   endfunction
 
   function automatic void observe_results();
@@ -830,6 +829,9 @@ module are_top_tb;
       cmsg_first   = cycle;
     end
 
+    if (!cmsg_ready)
+      credits_since_ready_low = 0;
+
     if (cmsg_valid && cmsg_ready) begin
       int        i     = take_message(cmsg_data);
       bit        credit = cmsg_data[1:0] == 2'd1;
@@ -839,6 +841,7 @@ module are_top_tb;
       messages_seen++;
       if (credit) begin
         credits_seen++;
+        credits_since_ready_low++;
         count_transfer(3);
       end else if (cmsg_data[1:0] == 2'd2) begin
         resends_seen++;
@@ -847,8 +850,8 @@ module are_top_tb;
 
       if (i >= 0) begin
         set_tag(i);
-        if (flag(i, F_CREDITS_FIRST))
-          check_credits_first(i);
+        if (flag(i, F_IN_TURN))
+          check_in_turn(i);
         if (flag(i, F_MEASURE)) begin
           if (!credit || ack_edge[slot] < 0)
             fail($sformatf("measured message without a measured ack: %s", message_text(cmsg_data)));
@@ -1037,7 +1040,7 @@ module are_top_tb;
         return 0;
       end
       OP_APB_WRITE: begin
-        if (arg0_of(i) == 32'h000 && arg1_of(i)[1])
+        if (arg0_of(i)[11:2] == 10'd0 && arg1_of(i)[1])
           counters_comparable = 0;
         request_script_apb(i);
         if (flag(i, F_NOWAIT)) begin
@@ -1396,15 +1399,17 @@ module are_top_tb;
   typedef enum int {APB_IDLE, APB_SETUP, APB_ACCESS} apb_state_t;
 
   // Undefined offsets, writes to read-only registers and refused REPLAY_LIMIT
-  // values never reach the core, so they complete in their first access cycle
+  // values never reach the core, so they complete in their first access cycle.
+  // paddr[1:0] takes no part in the decode.
   function automatic bit apb_immediate(logic write, logic [11:0] addr, logic [31:0] wdata);
-    bit read_only = addr == 12'h020 || addr == 12'h024 || (addr >= 12'h040 && addr <= 12'h06C);
-    bit defined   = addr[1:0] == 2'b00 && (addr <= 12'h010 || addr == 12'h028 || read_only);
+    logic [11:0] word      = {addr[11:2], 2'b00};
+    bit          read_only = word == 12'h020 || word == 12'h024 || (word >= 12'h040 && word <= 12'h06C);
+    bit          defined   = word <= 12'h010 || word == 12'h028 || read_only;
     if (!defined)
       return 1;
     if (write && read_only)
       return 1;
-    return write && addr == 12'h00C && (wdata == 0 || wdata >= 8);
+    return write && word == 12'h00C && (wdata == 0 || wdata >= 8);
   endfunction
 
   apb_state_t  apb_state       = APB_IDLE;

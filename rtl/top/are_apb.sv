@@ -80,7 +80,7 @@ module are_apb (
   logic [4:0] tracker_index;
   logic       refused;
 
-  assign word_in_map = paddr[11:7] == 5'd0 && paddr[1:0] == 2'd0;
+  assign word_in_map = paddr[11:7] == 5'd0;
   assign word        = paddr[6:2];
 
   always_comb begin

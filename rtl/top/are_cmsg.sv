@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// are_cmsg.sv  Credit and resend request output, credits first
+// are_cmsg.sv  Credit and resend request output, in turn
 // ----------------------------------------------------------------------------
 
 module are_cmsg (
@@ -45,11 +45,29 @@ module are_cmsg (
   logic        bypass;
   logic        credit_push;
   logic        resend_push;
+  logic        out_load;
+
+  // With both queues holding entries, a credit and a resend request leave in
+  // turn. At a short TIMEOUT the FREE expiries can keep the credit queue from
+  // ever running empty, and a resend queue served only then would stall the
+  // tracker's expiry service.
+  logic resend_turn;
+  logic take_resend;
+
+  assign take_resend = ~resend_empty & (credit_empty | resend_turn);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resend_turn <= 1'b0;
+    end else if (out_load) begin
+      resend_turn <= ~(resend_pop | (bypass & msg_resend));
+    end
+  end
 
   // cmsg_ready comes straight from the pin into the output register's hold
   assign out_free     = ~cmsg_valid | cmsg_ready;
-  assign credit_pop   = out_free & ~credit_empty;
-  assign resend_pop   = out_free & credit_empty & ~resend_empty;
+  assign credit_pop   = out_free & ~credit_empty & ~take_resend;
+  assign resend_pop   = out_free & take_resend;
   assign bypass       = out_free & credit_empty & resend_empty & msg_valid;
   assign credit_push  = msg_valid & ~msg_resend & ~bypass;
   assign resend_push  = msg_valid & msg_resend & ~bypass;
@@ -84,7 +102,6 @@ module are_cmsg (
   // Output register
   // ---------------------------------------------------------------------------
 
-  logic        out_load;
   logic        clk_out;
   logic        out_resend;
   logic [27:0] out_fields;

@@ -158,10 +158,9 @@ module are_trk_messages (
     .index (child_first)
   );
 
-  // The gates open whenever a request could leave, without the release and
-  // credit that may win the cycle. Those come from the ack check and the slot
-  // classification and were too late for the gate enable, so the rows hold
-  // under their own select instead.
+  // The gates open whenever a request could leave, without the release that
+  // may win the cycle. It comes from the ack check and was too late for the
+  // gate enable, so the rows hold under their own select instead.
   logic resend_ready;
 
   assign resend_ready = resend_enable & resend_busy & ~resend_full;
@@ -195,14 +194,20 @@ module are_trk_messages (
   end
 
   // ---------------------------------------------------------------------------
-  // Choice: release credit, pending credit, resend request
+  // Choice: release credit, resend request, pending credit
   // ---------------------------------------------------------------------------
 
   // A release goes first, so that its credit is registered for the message
   // queue in the cycle after the ack was checked.
+  //
+  // A ready resend request goes ahead of a pending credit. At a short TIMEOUT
+  // the FREE expiries set pending credits faster than the port sends them,
+  // and a request behind them would hold its scan, and so the whole expiry
+  // service, until TIMEOUT changes.
   assign release_sent = release_valid & ~credit_full;
-  assign credit_taken = ~release_sent & candidate_valid & credit_pending[candidate_slot] & ~candidate_opens & ~credit_full;
-  assign resend_taken = ~release_sent & ~credit_taken & resend_ready;
+  assign resend_taken = ~release_sent & resend_ready;
+  assign credit_taken = ~release_sent & ~resend_ready & candidate_valid & credit_pending[candidate_slot]
+                      & ~candidate_opens & ~credit_full;
 
   assign send_credit = release_sent | credit_taken;
   assign send_resend = resend_taken;
@@ -216,16 +221,16 @@ module are_trk_messages (
       message[1:0]  = KIND_CREDIT;
       message[6:2]  = release_slot;
       message[16:7] = release_seq;
-    end else if (credit_taken) begin
-      message[1:0]  = KIND_CREDIT;
-      message[6:2]  = candidate_slot;
-      message[16:7] = slot_expected[10*candidate_slot +: 10];
-    end else begin
+    end else if (resend_ready) begin
       message[1:0]   = KIND_RESEND;
       message[6:2]   = resend_slot;
       message[16:7]  = resend_seq;
       message[21:17] = child_first;
       message[25:22] = child_beats;
+    end else begin
+      message[1:0]  = KIND_CREDIT;
+      message[6:2]  = candidate_slot;
+      message[16:7] = slot_expected[10*candidate_slot +: 10];
     end
   end
 
