@@ -274,6 +274,12 @@ class Runner:
         return True
 
     def start_core_reset(self, command):
+        if command.flags & g.HELD_OUTPUTS:
+            result_held = bool(self.result_pipe) and self.result_pipe[0][0] <= self.cycle
+            message_held = bool(self.message_pipe) and self.message_pipe[0][0] <= self.cycle
+            if not (result_held and not self.res_ready() and message_held and not self.cmsg_ready()):
+                raise CaseError(f"line {command.line}: rst_n falls without a result and a "
+                                "message held at the pins")
         self.engine.core_reset_assert()
         self.ctb_queue.clear()
         self.ack_queue.clear()

@@ -48,6 +48,7 @@ RANDOM        = 1 << 10
 BACK_TO_BACK  = 1 << 11
 OUTCOME       = 1 << 12
 IN_TURN       = 1 << 13
+HELD_OUTPUTS  = 1 << 14
 
 SYNC_CTB      = 1 << 0
 SYNC_ACK      = 1 << 1
@@ -294,9 +295,9 @@ class Case:
         self.core_reset_start(cycles, wait=True, note=note)
         self.core_reset_end()
 
-    def core_reset_start(self, cycles, wait, note=None):
+    def core_reset_start(self, cycles, wait, flags=0, note=None):
         self.engine.core_reset_assert()
-        self.command(CORE_RESET, note, flags=0 if wait else NOWAIT, arg0=cycles)
+        self.command(CORE_RESET, note, flags=flags | (0 if wait else NOWAIT), arg0=cycles)
 
     def core_reset_end(self):
         """The model leaves reset; lines for the new credits follow the CORE_RESET line."""
@@ -937,6 +938,28 @@ def run_core_reset():
         case.send(3, beat, 1, data(3, beat, 1), gate=request if beat == 0 else 0)
     case.ack(3)
     case.configure(timeout=0)
+    case.sync()
+
+    # A result of slot 6 and the credit of slot 5 wait at the pins, unready, when
+    # rst_n falls. Both readies rise just after the fourth clk edge of the reset, so
+    # an output still valid from then on would also be transferred.
+    case.mark("rst_n falls with a result and a credit held at the pins")
+    case.use(5, [0, 1], data, ack=False)
+    case.sync()
+    case.res_ready(1, 0, note="res_ready low until further notice")
+    case.cmsg_ready(1, 0, note="cmsg_ready low until further notice")
+    case.use(6, [0, 1], data, ack=False)
+    case.ack(5, gate=0)
+    case.sync(SYNC_CTB | SYNC_ACK, settle=40)
+    case.core_reset_start(40, wait=False, flags=HELD_OUTPUTS,
+                          note="rst_n low 40 cycles, script goes on")
+    case.wait(4)
+    case.res_ready(0, note="res_ready high inside the reset")
+    case.cmsg_ready(0, note="cmsg_ready high inside the reset")
+    case.core_reset_end()
+    case.sync(SYNC_MESSAGES)
+    for slot in (5, 6):
+        case.use(slot, [0, 1], data)
     case.sync()
 
     # Slots 14 to 17 have delivered their results and wait for acks, and slots 18 to

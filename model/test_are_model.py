@@ -711,6 +711,8 @@ def corrupt(text, predicate, change):
      lambda l: ("0" if l[0] != "0" else "1") + l[1:], "data differs"),
     ("core_reset", lambda l: l.endswith("// written in full or not at all"),
      lambda l: l.replace("3_0000ffffffff", "7_0000ffffffff", 1), "read 0x4 gave"),
+    ("core_reset", lambda l: l.endswith("// res_ready low until further notice"),
+     lambda l: "// dropped", "without a result and a message"),
 ])
 def test_runner_fails_on_a_bad_script(generated, name, predicate, change, message):
     text = corrupt(generated[name], predicate, change)

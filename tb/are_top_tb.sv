@@ -46,10 +46,12 @@ module are_top_tb;
   localparam int F_BACK_TO_BACK  = 11;
   localparam int F_OUTCOME       = 12;
   localparam int F_IN_TURN       = 13;
+  localparam int F_HELD_OUTPUTS  = 14;
 
   // Limits of the bench
   localparam longint RESET_ENTRY_CYCLES  = 6;
   localparam longint RESET_EXIT_CYCLES   = 2;
+  localparam longint CORE_QUIET_EDGE     = 4;
   localparam int     FIRST_APB_RESET     = 8;
   localparam longint FIRST_CORE_GAP      = 20;
   localparam int     APB_LIMIT_CYCLES    = 200;
@@ -642,8 +644,10 @@ module are_top_tb;
   bit          cmsg_held    = 0;
   logic [31:0] cmsg_data_held;
 
+  // rst_n falls between edges core_fall and core_fall + 1, so the fourth edge
+  // after it is core_fall + 4. What that edge drives is sampled one edge later.
   function automatic bit core_in_reset_window();
-    return cycle >= core_fall + RESET_ENTRY_CYCLES && cycle <= core_rise + RESET_EXIT_CYCLES;
+    return cycle > core_fall + CORE_QUIET_EDGE && cycle <= core_rise + RESET_EXIT_CYCLES;
   endfunction
 
   function automatic void check_core_reset();
@@ -906,7 +910,7 @@ module are_top_tb;
     ack_idle_left = 0;
     waive_open_lines();
     ack_ready_up = 0;
-    waive_at = cycle + RESET_ENTRY_CYCLES;
+    waive_at = cycle + CORE_QUIET_EDGE;
     for (int s = 0; s < 32; s++) begin
       credit_last_valid[s] = 0;
       replay_last_valid[s] = 0;
@@ -1075,6 +1079,9 @@ module are_top_tb;
         return 1;
       end
       OP_CORE_RESET: begin
+        if (flag(i, F_HELD_OUTPUTS) && !(res_valid && !res_ready && cmsg_valid && !cmsg_ready))
+          fail($sformatf("line %0d: rst_n falls without a result and a message held at the pins (res_valid %0d, res_ready %0d, cmsg_valid %0d, cmsg_ready %0d)",
+                         i, res_valid, res_ready, cmsg_valid, cmsg_ready));
         start_core_reset(arg0_of(i));
         if (flag(i, F_NOWAIT))
           return 1;
