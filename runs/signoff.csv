@@ -42,15 +42,15 @@ are_tracker,bench_ingress_gbps,435.4
 are_tracker,bench_ingress_window_end_ns,3339.3
 are_tracker,bench_ingress_window_start_ns,932
 are_tracker,bench_result_latency_cycles,8
-are_tracker,cell_area_um2,3102.59
+are_tracker,cell_area_um2,3115.89
 are_tracker,core_area_um2,5539.82
 are_tracker,die_area_um2,5869.91
 are_tracker,excepted_endpoints,0
 are_tracker,exceptions,2
-are_tracker,hold_slack_ns,0.015571
+are_tracker,hold_slack_ns,0.012015
 are_tracker,period_ns,1.176
-are_tracker,power_mw,17.3246
-are_tracker,setup_slack_ns,0.010428
-are_tracker,synth_cells,19011
+are_tracker,power_mw,17.2952
+are_tracker,setup_slack_ns,0.003582
+are_tracker,synth_cells,19016
 are_tracker,timed_endpoints,11722
-are_tracker,wire_length_um,108208
+are_tracker,wire_length_um,110521
