@@ -29,9 +29,12 @@ proc enable_cone {net depth} {
             continue
         }
         if {[$master isBlock] || [$master isSequential]} continue
+
+        # A buffer of the placement's repair adds no logic level
+        set next [expr {[string match BUF* [$master getName]] ? $depth : $depth + 1}]
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                set below [enable_cone [$output getNet] [expr {$depth + 1}]]
+                set below [enable_cone [$output getNet] $next]
                 if {[llength $below]} {
                     lappend cone $inst {*}$below
                 }
