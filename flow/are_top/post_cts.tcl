@@ -223,11 +223,9 @@ proc enabled_gates {net depth} {
                 lappend gates $inst
             }
         } elseif {![$master isBlock] && ![$master isSequential]} {
-            # as in gate_enables.tcl, a repair buffer adds no logic level
-            set next [expr {[string match BUF* [$master getName]] ? $depth : $depth + 1}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend gates {*}[enabled_gates [$output getNet] $next]
+                    lappend gates {*}[enabled_gates [$output getNet] [expr {$depth + 1}]]
                 }
             }
         }
