@@ -999,7 +999,7 @@ a multiplexer on its data input instead, as 1ebae45 did, put ``res_ready`` on
 flow places the enable logic of that gate at the port's pin instead.
 
 Two later faults, each found by a test that now stands in the top
-testbench, changed the RTL. ``are_apb`` ignores
+testbench, changed the RTL in commit 4411265. ``are_apb`` ignores
 ``paddr[1:0]``, as the interface's port table says, and the tracker and
 ``are_cmsg`` let resend requests and credits leave in turn (section 8.3).
 

@@ -453,6 +453,26 @@ routed level its final cell area.
      - 0
      - 0
      - 3,867
+   * - R28
+     - are_lane
+     - RTL of 4411265 (lane unchanged); built with make signoff's build target, then make signoff at 26c8d47: full sign-off PASS; equal to R27
+     - 39,939
+     - +7.6
+     - 0
+     - +21.2 / +5.8
+     - 0
+     - 0
+     - 6,135
+   * - R28
+     - are_tracker
+     - as above, tracker rebuilt on the new RTL; record renewed (wire length +2.1 %); full sign-off PASS in the make run
+     - 19,016
+     - +3.6
+     - 0
+     - +35.0 / +12.0
+     - 0
+     - 0
+     - 3,116
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only

@@ -20,16 +20,12 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 The targets of the specification are listed below with what the runs measured,
 in the runs named (records in `runs/`). The routed figures are sign-off's
 (`signoff run`, extracted, at SS, TT and FF), except where a row names an own
-check of the project (`make own-checks`). Every routed figure comes from
-R27 (`runs/R27-clean-make-signoff.rst`): one `make signoff` in a clean
-clone of commit a182578 (tag v1.0) with an empty build folder, from 23:46
-to 04:50 (make's exit status 0), whose steps built every level, signed off
-each level (SIGNOFF PASS at all three), ran the own checks and wrote the
-excerpts; nothing was run by hand between them. Its figures equal R26's
-(`runs/R26-clean-make-signoff.rst`), sign-off's report of each level
-differing only in the RTL simulation's run time. The release runs of
-every level, `make handoff`, the pin-order check and the picture ran in the
-same clone on its databases beside it.
+check of the project (`make own-checks`). The table gives R27
+(`runs/R27-clean-make-signoff.rst`), one `make signoff` in a clean clone of
+commit a182578 (tag v1.0) that gave SIGNOFF PASS at all three levels, and
+so describes the RTL before commit 4411265. Run R28 on the current RTL has
+signed off both partitions so far (see Status); the top's build and
+sign-off are still running, so none of its figures here is R28's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -60,58 +56,71 @@ placed cells: four lanes of 54,167, the tracker's 23,715 and the top's
 
 ## Status
 
-Figures from run R27 (`runs/R27-clean-make-signoff.rst`): `make signoff`
-from a clean checkout of commit a182578 with an empty build folder built
-every level to GDS with its ECO, and gave SIGNOFF PASS on the lane (29
-checks), the tracker (29) and the top (30); every own check passed in the
-same run, and make exited with status 0. `signoff/pending` is empty. Each
-level's release run (`signoff run --release`) passed on R27's databases
-too. A CI dry run from a clean clone of 2038a7f with an empty HOME passed
-(rc 0, about 12 minutes); later commits change documents only. The RTL is frozen at commit 882da4c (specification,
-section 15); the one later change (1ebae45, narrowed after it) keeps
-`res_ready` out of the egress skid gates' enables.
+Commit 4411265 changed the RTL: APB accesses reach their register whatever
+`paddr[1:0]`, and credits and resend requests leave in turn, so every
+expiry is served at a short `TIMEOUT` (interface, sections 1, 2 and 9).
+Run R28 (`runs/R28-rtl-fixes-make-signoff.rst`) is `make signoff` at commit
+26c8d47, in a build folder whose partitions were already built from the
+same committed inputs with the targets that its build steps call. Its
+partitions' steps have ended: the lane SIGNOFF PASS (29 checks; every
+figure as in R27) and the tracker SIGNOFF PASS (29 checks; setup +3.6 ps
+at SS, hold +12.0 ps at FF, 23,816 cells, 3,115.9 um2, 17.30 mW, IR
+0.476 %). The top is still building, so the design on the current RTL is
+not yet signed off at the top. `signoff/pending` is empty. A CI dry run from
+a clean clone of 26c8d47 with an empty HOME passed (rc 0, 935 s); later
+commits change documents and run records only. The RTL was frozen at
+commit 882da4c (specification, section 15); the later changes are 1ebae45
+(narrowed after it), which keeps `res_ready` out of the egress skid gates'
+enables, and 4411265.
 
 Closed: the specification, interface and integration notes (with the
-budgets as met and clock latencies, both read on R26's own-check outputs
-and equal on R27's, power by level, scan chains and resets,
+budgets as met and clock latencies, power by level, scan chains and resets,
 the figures that rest on typical-only views, and the design's size); both
 review tables and the model check's finding; the two Murphi models; the
-reference model and case generator; all RTL at full size; the top testbench
-with the tests of R18 (result and credit order, at-most-once delivery
-across a core reset, an APB access racing `rst_n`, the `presetn` rewrite
-sequence); constraints, sign-off configurations and the flow of every level
-through GDS with an ECO stage; `make signoff` from a clean checkout that
-builds and judges every level and runs every own check, with SIGNOFF
-PASS at every level (R27); every level's release run; the top's slew, by a bound
-of 100 um on the repeater spacing of the global route's repair (the fifth
-attempt, after the four of R22 to R25), with the nets of tight input-port
-paths kept out of the bound; the top's hold and its scan-enable slew; the
-flat skew; every own check with its failure case; the run excerpts; `make
-handoff` with every view of the integration notes, section 6, and the
-pin-order check, both run on R27's databases (pin orders agree within 1
-nm, equal to `doc/pins`); the release note of 1.0
-(`doc/release.rst`).
+reference model and case generator; all RTL at full size, with APB byte
+addresses and the order of credits and resend requests mended (4411265);
+the top testbench with the tests of R18 and R28 (byte addresses, the
+expiry service at `TIMEOUT` 12 with 30 idle slots, credits and resend
+requests in turn, outputs quiet from the fourth edge of a core reset);
+constraints, sign-off configurations and the flow of every level through
+GDS with an ECO stage; `make signoff`, which builds and judges every
+level and runs every own check, with SIGNOFF PASS at every level on the RTL
+before 4411265 (R27);
+the top's slew, by a bound of 100 um on the repeater spacing of the global
+route's repair, with the nets of tight input-port paths kept out of the
+bound; the top's hold and its scan-enable slew; the flat skew; every own
+check with its failure case; the run excerpts; `make handoff` and the
+pin-order check (R27); the release note of 1.0 (`doc/release.rst`, tag
+v1.0 at a182578, which predates both mends).
 
 Open:
 
-* The top's setup margin fell from +18.4 ps (R25) to +4.8 ps at SS: the
-  bound adds about 1,540 repeaters to the top (22,441 cells against
-  20,904), and the internal path from `u_egress.read_ptr[0]` into
-  `u_egress.out_word` read -8.2 ps at global route, where R25's did not
-  appear; the ECO's swaps closed it.
-* The top's record was written with `--only
-  size,placement,routing,power,slack,constrained,exceptions`, the checks
-  whose figures are recorded, from R26's databases; the bench figures kept
-  their recorded values, which R26's and R27's full runs matched. R27's
-  record check passed (21 of 21 items within 2 %).
-* In R25, `make signoff` exited with status 0 while the top was OPEN.
-  Since then each sign-off step reads its verdict line
-  (`scripts/signoff_verdict.sh`, failure cases in `make
-  signoff-verdict-fails`, part of `make ci`); in R26 it marked the top's
-  step FAIL, as it should, and in R27 every step passed.
-* Survivors of the mutant draw: top 97 (bit 27 of a 32-bit counter, 2^27
-  events away), lane 99 and tracker 5 (no effect at the ports), tracker 22
-  (an order that the interface leaves free), R18.
+* The top on the RTL of 4411265: its R28 build and sign-off and the own
+  checks are still running.
+* R28's `make signoff` did not start from a clean checkout: the
+  partitions' builds came from the same make targets, run on the same
+  committed inputs a little earlier in the same build folder, and the top
+  went on from a tree database built there. A `make signoff` from a clean
+  checkout of the current commit (about five hours) has not been run.
+* The integration notes' port-budget slack (section 2.1), clock latencies
+  (section 4), power by level and cell counts are R26's figures (equal to
+  R27's), read on the layout before 4411265; `make port-slack`, `make
+  handoff` and the pin-order check have not been run on R28's databases.
+* Survivors of the mutant draw: top 95 (bit 27 of a 32-bit counter, 2^27
+  events away) and 109 (`u_reset.east_rst_n` stuck at 1 in the reset of
+  `u_egress.res_valid`, which differs at the pins only for an `rst_n`
+  pulse under 3 cycles, shorter than the interface allows; the test added
+  for it in R28 does not kill it), lane 99 and tracker 5 (no effect at the
+  ports), tracker 22 (an order that the interface leaves free).
+* The bench checks `pready` from the sixth `pclk` edge after `presetn`
+  falls, and `pslverr` and `prdata` from the same edge, where the interface
+  (section 7.4) says from the third.
+* The top's cone of `cmsg_ready` at placement (`gate_enables.tcl`) counts
+  no level for a buffer, and the post-tree walk to the same gates
+  (`post_cts.tcl`) counts every cell, so since 4411265 the gates of
+  `cmsg_ready` keep their enable drivers at the pin and get no delay
+  buffer. The same rule in both walks gave -41.2 ps after the tree against
+  -9.2 ps (R28).
 * `ADDERS` accepts only 8 in this RTL (no second pass over a beat), which the
   specification states.
 * After `presetn` alone the EPOCH shadow returns to 0, so software must write
@@ -167,9 +176,8 @@ verdict reader, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, `signoff run --early` at
 every level, the lane through global placement and the floorplan check on it,
 and the floorplan check on a bad input, which must fail. From a clean clone
-of 7766651 with an empty HOME it passed in about 11 minutes (`.ci/run`, rc
-0, 23:20 to 23:31), with the port-slack check and the top's picture
-running beside it; the later commits change documents only.
+of 26c8d47 with an empty HOME it passed in 935 s (`.ci/run`, rc 0, 15:49
+to 16:05), beside the top's route.
 
 `build/` holds every result and is not committed. A stage of the flow is run
 again when the content of its inputs changes.
