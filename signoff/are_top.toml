@@ -85,6 +85,11 @@ names  = ["cmsg_data[30]", "cmsg_data[31]", "res_hdr[7]", "res_hdr[8]", "res_hdr
             "res_hdr[47]"]
 reason = "fields that the message formats hold at zero: bits 31:30 of a child message, and the child field (11:7) and bits 47:30 of a result header"
 
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "paddr is a byte address whose bits 1:0 the register map ignores (interface, section 1)"
+
 # ============================================================================
 # Crossings
 # ============================================================================
