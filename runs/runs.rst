@@ -473,6 +473,16 @@ routed level its final cell area.
      - 0
      - 0
      - 3,116
+   * - R28
+     - are_top
+     - as above, top on the RTL of 4411265 from the -9.2 ps tree (one of three); route -28.9 ps, ECO +2.3 ps; full sign-off FAIL (the ECO widened two routed buffers: overlaps, shorts, DRC, LVS, parasitics; clock slew 62.95 ps at TT; record; paddr[1:0] unread, since allowed); own checks FAIL (flat skew 103.3 ps at SS; flat timing script stopped)
+     - 13,207
+     - +2.3
+     - 0
+     - +25.8 / +10.4
+     - 0
+     - 6
+     - 3,872
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only

@@ -20,58 +20,68 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 The targets of the specification are listed below with what the runs measured,
 in the runs named (records in `runs/`). The routed figures are sign-off's
 (`signoff run`, extracted, at SS, TT and FF), except where a row names an own
-check of the project (`make own-checks`). The table gives R27
-(`runs/R27-clean-make-signoff.rst`), one `make signoff` in a clean clone of
-commit a182578 (tag v1.0) that gave SIGNOFF PASS at all three levels, and
-so describes the RTL before commit 4411265. Run R28 on the current RTL has
-signed off both partitions so far (see Status); the top's build and
-sign-off are still running, so none of its figures here is R28's.
+check of the project (`make own-checks`). They come from R28
+(`runs/R28-rtl-fixes-make-signoff.rst`), the `make signoff` run on the RTL
+of commit 4411265, in which the lane and the tracker gave SIGNOFF PASS and
+the top SIGNOFF FAIL: the top's figures below are measured on a database
+that is not signed off. R27 (`runs/R27-clean-make-signoff.rst`) signed off
+every level on the RTL before 4411265.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R27 (bench in every full sign-off) |
-| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R27 |
-| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R27 |
-| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts | R27 |
-| coverage, lines and branches | 90% | top 100/100%, lane 100/100%, tracker 100/100% | R27 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 19; lane 30, 19; tracker 28, 20 | R18 (drawn again in every full sign-off, R27 passes) |
-| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +6.9 / +12.8 ps; top +4.8 / +10.1 ps | R27 |
-| flat setup and hold across levels (own check) | no negative slack | func: setup +7.0 ps SS, hold +21.2 ps SS and +5.8 ps FF; shift passes | R27 (`runs/reports/flat_timing.txt`) |
-| core insertion delay (own flat clock report) | at most 595 ps | 564.5 ps SS, 440.5 ps TT, 370.7 ps FF at the latest sink | R27 (`runs/reports/flat_clocks.txt`) |
-| core skew, all levels (own flat clock report) | at most 100 ps | 96.9 ps SS, 91.6 ps TT, 88.2 ps FF over 18,738 core sinks (R25: 98.8 ps SS); sign-off's clocks check passes at every level | R27 |
-| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.30%, top 8.18%; whole engine 7.28% | R27 (`scripts/cell_shares.py`) |
-| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 3.20%, top 0% | R27 |
-| slew at SS, TT, FF | at most 0.32 ns | every level passes; top worst 0.2871 ns at SS (R25: 16 pins over, 0.3772 ns) | R27 |
-| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.360%, top 2.20% at the worse rail | R27 |
-| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 180.0 mW, most of it in the register files' typical-only views | R27 |
-| DRC, LVS | clean | every level clean | R27 |
-| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists; four-state reset passes | R27 (`runs/reports/scan_and_reset.txt`) |
-| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,011, 13,181; placed and routed 54,167, 23,715 and 22,441 | R27 |
-| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R27 |
+| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R28 (bench in every full sign-off) |
+| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R28 |
+| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R28 |
+| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts, 20 of 20 at every level | R28 |
+| coverage, lines and branches | 90% | top 100/99.7%, lane 100/100%, tracker 100/99.2% | R28 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18; lane 30, 19; tracker 28, 20 | R28 |
+| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +3.6 / +12.0 ps; top +2.3 / +10.4 ps (not signed off) | R28 |
+| flat setup and hold across levels (own check) | no negative slack | not measured: the check stopped on a top-level port among the unannotated drivers, a defect of its script met first on R28's top (a failure) | R28 |
+| core insertion delay (own flat clock report) | at most 595 ps | 563.9 ps SS, 435.0 ps TT, 366.6 ps FF at the latest sink | R28 |
+| core skew, all levels (own flat clock report) | at most 100 ps | 103.3 ps SS (a miss; R27 96.9 ps), 90.6 ps TT, 87.5 ps FF over 18,739 core sinks | R28 |
+| clock slew | at most 60 ps | lane and tracker pass; top 62.95 ps at TT, 23 of 4,645 pins over (R27 passed) | R28 |
+| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.58%, top 8.12%; whole engine 7.30% | R28 (`scripts/cell_shares.py`) |
+| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 2.76%, top 0% | R28 |
+| slew at SS, TT, FF | at most 0.32 ns | every level passes; top worst 0.3002 ns at SS (`wire11835/A`) | R28 |
+| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.476%, top 2.20% at the worse rail | R28 |
+| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 179.9 mW, most of it in the register files' typical-only views | R28 |
+| DRC, LVS | clean | lane and tracker clean; top 6 DRC markers and 2 shorts at two buffers that the ECO widened | R28 |
+| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists (18,905 scan flops); four-state reset passes | R28 |
+| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,016, 13,207; placed and routed 54,167, 23,816 and 22,562 | R28 |
+| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R28 |
 
 The design is larger than the requirements' estimate of about 125,000
-placed cells: four lanes of 54,167, the tracker's 23,715 and the top's
-22,441 (R27) give 262,824. The lanes carry eight FP32 adders each (about
+placed cells: four lanes of 54,167, the tracker's 23,816 and the top's
+22,562 (R28) give 263,046. The lanes carry eight FP32 adders each (about
 4,700 cells an adder), which the rate of one beat per cycle needs.
 
 ## Status
 
-Commit 4411265 changed the RTL: APB accesses reach their register whatever
-`paddr[1:0]`, and credits and resend requests leave in turn, so every
-expiry is served at a short `TIMEOUT` (interface, sections 1, 2 and 9).
-Run R28 (`runs/R28-rtl-fixes-make-signoff.rst`) is `make signoff` at commit
-26c8d47, in a build folder whose partitions were already built from the
-same committed inputs with the targets that its build steps call. Its
-partitions' steps have ended: the lane SIGNOFF PASS (29 checks; every
-figure as in R27) and the tracker SIGNOFF PASS (29 checks; setup +3.6 ps
-at SS, hold +12.0 ps at FF, 23,816 cells, 3,115.9 um2, 17.30 mW, IR
-0.476 %). The top is still building, so the design on the current RTL is
-not yet signed off at the top. `signoff/pending` is empty. A CI dry run from
+The design on the current RTL is not signed off at the top. Commit 4411265
+changed the RTL: APB accesses reach their register whatever `paddr[1:0]`,
+and credits and resend requests leave in turn, so every expiry is served
+at a short `TIMEOUT` (interface, sections 1, 2 and 9). Run R28
+(`runs/R28-rtl-fixes-make-signoff.rst`) is `make signoff` at commit
+26c8d47, in a build folder whose partitions had been built from the same
+committed inputs with the targets that its build steps call. It gave
+SIGNOFF PASS on the lane (29 checks, every figure as in R27) and on the
+tracker (29 checks), and SIGNOFF FAIL on the top (22 passed; failed:
+structure, placement, routing, drc, lvs, parasitics, clocks, record), so
+make exited with status 2. In the same run the own checks failed on the flat skew at SS (103.3 ps
+against 100 ps) and on the flat timing check, which stopped on a
+top-level port among the unannotated drivers; the hold-buffer and SLVT
+shares, the scan shift through all 25 chains and the four-state reset
+passed. The top's structure miss (the
+unread `paddr[1:0]`) is answered by an `[[allow]]` entry, and sign-off's
+structure check passes with it on R28's top; every other miss stands in
+`signoff/pending` with its figure and cause. Tag v1.0 (a182578) is the
+last signed-off design (R27), on the RTL before 4411265. A CI dry run from
 a clean clone of 26c8d47 with an empty HOME passed (rc 0, 935 s); later
-commits change documents and run records only. The RTL was frozen at
-commit 882da4c (specification, section 15); the later changes are 1ebae45
-(narrowed after it), which keeps `res_ready` out of the egress skid gates'
-enables, and 4411265.
+commits change the top's sign-off configuration, the pending list,
+documents and run records only. The RTL was frozen at commit 882da4c
+(specification, section 15); the later changes are 1ebae45 (narrowed after
+it), which keeps `res_ready` out of the egress skid gates' enables, and
+4411265.
 
 Closed: the specification, interface and integration notes (with the
 budgets as met and clock latencies, power by level, scan chains and resets,
@@ -85,8 +95,8 @@ requests in turn, outputs quiet from the fourth edge of a core reset);
 constraints, sign-off configurations and the flow of every level through
 GDS with an ECO stage; `make signoff`, which builds and judges every
 level and runs every own check, with SIGNOFF PASS at every level on the RTL
-before 4411265 (R27);
-the top's slew, by a bound of 100 um on the repeater spacing of the global
+before 4411265 (R27) and on both partitions after it (R28);
+the top's data slew, by a bound of 100 um on the repeater spacing of the global
 route's repair, with the nets of tight input-port paths kept out of the
 bound; the top's hold and its scan-enable slew; the flat skew; every own
 check with its failure case; the run excerpts; `make handoff` and the
@@ -95,17 +105,30 @@ v1.0 at a182578, which predates both mends).
 
 Open:
 
-* The top on the RTL of 4411265: its R28 build and sign-off and the own
-  checks are still running.
+* The top on the RTL of 4411265 (R28). The ECO's setup step widened two
+  repeaters on the routed database (`rebuffer5282` from BUFx3 to BUFx6f,
+  `wire11823` from BUFx6f to BUFx12f): the three overlaps, the M1 shorts,
+  6 DRC markers, 2 LVS shorts and the partial parasitics of one net all
+  lie at those two cells, and the final database before the ECO is legal.
+  The route stage read -28.9 ps at SS and the ECO +2.3 ps, so holding the
+  swaps to equal widths must be judged again for setup. The clock slew at
+  TT (62.95 ps at `u_ingress.ready_late`, 23 pins over 60 ps) sits on a
+  west-side leaf that took 20 remote registers after the tree, among them
+  the new `u_cmsg.resend_turn`; not yet read further. The wire length
+  rose 2.1 % over the recorded figure. Each is a row of `signoff/pending`.
 * R28's `make signoff` did not start from a clean checkout: the
   partitions' builds came from the same make targets, run on the same
   committed inputs a little earlier in the same build folder, and the top
-  went on from a tree database built there. A `make signoff` from a clean
-  checkout of the current commit (about five hours) has not been run.
+  went on from a tree database built there (the tree was chosen among
+  three, see R28). A `make signoff` from a clean checkout of the current
+  commit (about five hours) has not been run.
 * The integration notes' port-budget slack (section 2.1), clock latencies
   (section 4), power by level and cell counts are R26's figures (equal to
   R27's), read on the layout before 4411265; `make port-slack`, `make
   handoff` and the pin-order check have not been run on R28's databases.
+  The own checks' excerpts in `runs/reports/` (`flat_timing.txt`,
+  `flat_clocks.txt`, `scan_and_reset.txt`, `cell_shares.txt`,
+  `port_slack.txt`) are still R27's; the sign-off excerpts are R28's.
 * Survivors of the mutant draw: top 95 (bit 27 of a 32-bit counter, 2^27
   events away) and 109 (`u_reset.east_rst_n` stuck at 1 in the reset of
   `u_egress.res_valid`, which differs at the pins only for an `rst_n`
