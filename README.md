@@ -67,12 +67,12 @@ committed inputs with the targets that its build steps call. It gave
 SIGNOFF PASS on the lane (29 checks, every figure as in R27) and on the
 tracker (29 checks), and SIGNOFF FAIL on the top (22 passed; failed:
 structure, placement, routing, drc, lvs, parasitics, clocks, record), so
-make exited with status 2. In the same run the own checks failed on the flat skew at SS (103.3 ps
-against 100 ps) and on the flat timing check, which stopped on a
-top-level port among the unannotated drivers; the hold-buffer and SLVT
-shares, the scan shift through all 25 chains and the four-state reset
-passed. The top's structure miss (the
-unread `paddr[1:0]`) is answered by an `[[allow]]` entry, and sign-off's
+make exited with status 2. In the same run the own checks failed on the
+flat skew at SS (103.3 ps against 100 ps) and on the flat timing check,
+which stopped on a top-level port among the unannotated drivers; the
+hold-buffer and SLVT shares, the scan shift through all 25 chains and the
+four-state reset passed. The top's structure miss (the unread
+`paddr[1:0]`) is answered by an `[[allow]]` entry, and sign-off's
 structure check passes with it on R28's top; every other miss stands in
 `signoff/pending` with its figure and cause. Tag v1.0 (a182578) is the
 last signed-off design (R27), on the RTL before 4411265. A CI dry run from
@@ -96,10 +96,10 @@ constraints, sign-off configurations and the flow of every level through
 GDS with an ECO stage; `make signoff`, which builds and judges every
 level and runs every own check, with SIGNOFF PASS at every level on the RTL
 before 4411265 (R27) and on both partitions after it (R28);
-the top's data slew, by a bound of 100 um on the repeater spacing of the global
-route's repair, with the nets of tight input-port paths kept out of the
-bound; the top's hold and its scan-enable slew; the flat skew; every own
-check with its failure case; the run excerpts; `make handoff` and the
+the top's data slew, by a bound of 100 um on the repeater spacing of the
+global route's repair, with the nets of tight input-port paths kept out of the
+bound; the top's hold and its scan-enable slew; the flat skew (R27); every
+own check with its failure case; the run excerpts; `make handoff` and the
 pin-order check (R27); the release note of 1.0 (`doc/release.rst`, tag
 v1.0 at a182578, which predates both mends).
 
@@ -116,6 +116,11 @@ Open:
   west-side leaf that took 20 remote registers after the tree, among them
   the new `u_cmsg.resend_turn`; not yet read further. The wire length
   rose 2.1 % over the recorded figure. Each is a row of `signoff/pending`.
+* Own checks on R28: the flat skew at SS is 103.3 ps against 100 ps (the
+  lanes' earliest sinks at 460.6 ps, the top's latest at 563.9 ps), and
+  the flat timing script stops when a top-level port is among the
+  unannotated drivers (its `load_count` takes the port for a pin), so no
+  flat slack was measured. Both are rows of `signoff/pending`.
 * R28's `make signoff` did not start from a clean checkout: the
   partitions' builds came from the same make targets, run on the same
   committed inputs a little earlier in the same build folder, and the top
