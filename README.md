@@ -75,10 +75,10 @@ four-state reset passed. The top's structure miss (the unread
 `paddr[1:0]`) is answered by an `[[allow]]` entry, and sign-off's
 structure check passes with it on R28's top; every other miss stands in
 `signoff/pending` with its figure and cause. Tag v1.0 (a182578) is the
-last signed-off design (R27), on the RTL before 4411265. A CI dry run from
-a clean clone of 26c8d47 with an empty HOME passed (rc 0, 935 s); later
-commits change the top's sign-off configuration, the pending list,
-documents and run records only. The RTL was frozen at commit 882da4c
+last signed-off design (R27), on the RTL before 4411265. CI dry runs from
+clean clones with an empty HOME passed at 26c8d47 (rc 0, 935 s) and at
+926e597, which holds the pending list and the top's `[[allow]]` entry (rc
+0, 906 s); later commits change the README only. The RTL was frozen at commit 882da4c
 (specification, section 15); the later changes are 1ebae45 (narrowed after
 it), which keeps `res_ready` out of the egress skid gates' enables, and
 4411265.
@@ -204,8 +204,8 @@ verdict reader, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, `signoff run --early` at
 every level, the lane through global placement and the floorplan check on it,
 and the floorplan check on a bad input, which must fail. From a clean clone
-of 26c8d47 with an empty HOME it passed in 935 s (`.ci/run`, rc 0, 15:49
-to 16:05), beside the top's route.
+of 926e597 with an empty HOME it passed in 906 s (`.ci/run`, rc 0, 19:06
+to 19:21).
 
 `build/` holds every result and is not committed. A stage of the flow is run
 again when the content of its inputs changes.
