@@ -209,8 +209,15 @@ FAIL, on two checks.
 * Flat timing: every session stopped in its parasitic-annotation section
   (``Error: flat_timing.tcl, 95 Invalid method``): a top-level port is
   among the unannotated drivers, and the script's ``load_count`` takes the
-  port object for a pin. A defect of the script, met first here; no slack
-  was measured.
+  port object for a pin. A defect of the script, met first here. After
+  the run ``load_count`` takes a port's top-level pin
+  (``sta::find_pin``), and ``make check-flat-timing CHECK_FROM=signoff``
+  on the same files (808 s) measured func setup +5.8 ps and hold +21.2 ps
+  at SS, hold +5.8 ps at FF, shift passing, and failed every session on
+  ``1 drivers with parasitics for part of their loads``, the ECO's net
+  ``_10159_``. ``make check-flat-timing-fails`` still fails its bad input
+  (hold slack 38.4 ps through the outputs of ``u_tracker`` against the
+  2 ns margin) and so passes.
 * Hold buffers: lane 7.00 %, tracker 8.58 %, top 8.12 % of cell area, the
   whole engine 7.30 %. SLVT 13.69 %, 2.76 %, 0 % of cells.
 * Scan: 25 of 25 chains shift (18,905 scan flops, all on chains);

@@ -51,8 +51,10 @@ dict for {level entry} $files {
 # Loads of a driver pin, from its wire edges in the timing graph
 proc load_count {name} {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
+
+    # A port's own object has no timing vertices, its top-level pin does
+    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+        set pin [sta::find_pin $name]
     }
     if {$pin eq ""} {
         return 1

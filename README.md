@@ -36,7 +36,7 @@ every level on the RTL before 4411265.
 | coverage, lines and branches | 90% | top 100/99.7%, lane 100/100%, tracker 100/99.2% | R28 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18; lane 30, 19; tracker 28, 20 | R28 |
 | setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +3.6 / +12.0 ps; top +2.3 / +10.4 ps (not signed off) | R28 |
-| flat setup and hold across levels (own check) | no negative slack | not measured: the check stopped on a top-level port among the unannotated drivers, a defect of its script met first on R28's top (a failure) | R28 |
+| flat setup and hold across levels (own check) | no negative slack | func: setup +5.8 ps SS, hold +21.2 ps SS and +5.8 ps FF; shift passes; the check fails on the one partly routed net that the ECO left | R28 (script fixed after the run, then run alone on R28's files) |
 | core insertion delay (own flat clock report) | at most 595 ps | 563.9 ps SS, 435.0 ps TT, 366.6 ps FF at the latest sink | R28 |
 | core skew, all levels (own flat clock report) | at most 100 ps | 103.3 ps SS (a miss; R27 96.9 ps), 90.6 ps TT, 87.5 ps FF over 18,739 core sinks | R28 |
 | clock slew | at most 60 ps | lane and tracker pass; top 62.95 ps at TT, 23 of 4,645 pins over (R27 passed) | R28 |
@@ -69,7 +69,10 @@ tracker (29 checks), and SIGNOFF FAIL on the top (22 passed; failed:
 structure, placement, routing, drc, lvs, parasitics, clocks, record), so
 make exited with status 2. In the same run the own checks failed on the
 flat skew at SS (103.3 ps against 100 ps) and on the flat timing check,
-which stopped on a top-level port among the unannotated drivers; the
+which stopped on a top-level port among the unannotated drivers (a defect
+of its script, mended after the run; run again alone on R28's files it
+measures func setup +5.8 ps at SS and fails only on the net that the ECO
+left partly routed); the
 hold-buffer and SLVT shares, the scan shift through all 25 chains and the
 four-state reset passed. The top's structure miss (the unread
 `paddr[1:0]`) is answered by an `[[allow]]` entry, and sign-off's
@@ -78,7 +81,8 @@ structure check passes with it on R28's top; every other miss stands in
 last signed-off design (R27), on the RTL before 4411265. CI dry runs from
 clean clones with an empty HOME passed at 26c8d47 (rc 0, 935 s) and at
 926e597, which holds the pending list and the top's `[[allow]]` entry (rc
-0, 906 s); later commits change the README only. The RTL was frozen at commit 882da4c
+0, 906 s); later commits change the README, the pending list and the flat
+timing script, which CI does not run. The RTL was frozen at commit 882da4c
 (specification, section 15); the later changes are 1ebae45 (narrowed after
 it), which keeps `res_ready` out of the egress skid gates' enables, and
 4411265.
@@ -118,9 +122,8 @@ Open:
   rose 2.1 % over the recorded figure. Each is a row of `signoff/pending`.
 * Own checks on R28: the flat skew at SS is 103.3 ps against 100 ps (the
   lanes' earliest sinks at 460.6 ps, the top's latest at 563.9 ps), and
-  the flat timing script stops when a top-level port is among the
-  unannotated drivers (its `load_count` takes the port for a pin), so no
-  flat slack was measured. Both are rows of `signoff/pending`.
+  the flat timing check fails on the net that the ECO left partly routed.
+  Both are rows of `signoff/pending`.
 * R28's `make signoff` did not start from a clean checkout: the
   partitions' builds came from the same make targets, run on the same
   committed inputs a little earlier in the same build folder, and the top
