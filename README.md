@@ -81,8 +81,8 @@ structure check passes with it on R28's top; every other miss stands in
 last signed-off design (R27), on the RTL before 4411265. CI dry runs from
 clean clones with an empty HOME passed at 26c8d47 (rc 0, 935 s) and at
 926e597, which holds the pending list and the top's `[[allow]]` entry (rc
-0, 906 s); later commits change the README, the pending list and the flat
-timing script, which CI does not run. The RTL was frozen at commit 882da4c
+0, 906 s) and at c34775e (rc 0, 881 s); later commits change the README
+only. The RTL was frozen at commit 882da4c
 (specification, section 15); the later changes are 1ebae45 (narrowed after
 it), which keeps `res_ready` out of the egress skid gates' enables, and
 4411265.
@@ -207,8 +207,8 @@ verdict reader, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, `signoff run --early` at
 every level, the lane through global placement and the floorplan check on it,
 and the floorplan check on a bad input, which must fail. From a clean clone
-of 926e597 with an empty HOME it passed in 906 s (`.ci/run`, rc 0, 19:06
-to 19:21).
+of c34775e with an empty HOME it passed in 881 s (`.ci/run`, rc 0, 19:41
+to 19:55).
 
 `build/` holds every result and is not committed. A stage of the flow is run
 again when the content of its inputs changes.
