@@ -126,9 +126,18 @@ export POST_CTS_TCL           = $(FLOW_TOP)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC            = $(SDC_FILE)
 
-# Latest sink that a delayed partition clock pin may give, 15 ps under the
-# specification's 595 ps for the change from estimate to routed wires
-export TOP_INSERTION_LIMIT = 580
+# Latest sink that a delayed partition clock pin may give, on the estimate
+# after the tree: the specification's 595 ps. The routed wires take the
+# clock earlier than the estimate, not later: on R28 the lanes' pins came
+# from 251 ps at the tree to 237.5 ps routed (SS), the lanes' latest sink
+# from 576 to 553.9 ps and the top's from 579.4 to 563.9 ps. The former
+# 580 ps held the lanes' pins 27 ps short of the top's mean, and the flat
+# skew over all core sinks read 103.3 ps at SS (460.6 to 563.9 ps).
+export TOP_INSERTION_LIMIT = 595
+
+# A leaf delay buffer that drives more registers than this is not a BUFx4
+# (post_cts.tcl, delay_cell)
+export TOP_LEAF_BUFX4_REGISTERS = 24
 
 # Register clock pins farther than this (um) from their leaf buffer move to
 # a nearer leaf or get a buffer of their own (post_cts.tcl)

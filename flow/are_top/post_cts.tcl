@@ -88,9 +88,15 @@ proc register_leaves {} {
 # Buffer for a shortfall in ps at SS. The delays were measured on leaf nets
 # of 12 to 25 registers: BUFx4 43, BUFx8 31, BUFx6f 27, BUFx12f 21. BUFx4
 # keeps the clock slew of such a leaf under 52 ps at SS, but not on a leaf
-# spread wider than 30 um, which takes BUFx12f steps only.
-proc delay_cell {shortfall {long 0}} {
+# spread wider than 30 um, which takes BUFx12f steps only, nor on a leaf of
+# more than TOP_LEAF_BUFX4_REGISTERS registers: on R28's routed top a BUFx4
+# that drove 32 registers (23 fF) gave 63 ps at TT against the 60 ps limit,
+# where those that drove up to 22 read at most 34 ps.
+proc delay_cell {shortfall {long 0} {registers 0}} {
     set cells {40 BUFx4_ASAP7_75t_L 30 BUFx8_ASAP7_75t_L 24 BUFx6f_ASAP7_75t_L 15 BUFx12f_ASAP7_75t_L}
+    if {$registers > $::env(TOP_LEAF_BUFX4_REGISTERS)} {
+        set cells {30 BUFx8_ASAP7_75t_L 24 BUFx6f_ASAP7_75t_L 15 BUFx12f_ASAP7_75t_L}
+    }
     if {$long} {
         set cells {15 BUFx12f_ASAP7_75t_L}
     }
@@ -379,7 +385,7 @@ for {set round 0} {$round < 6} {incr round} {
             incr added
             continue
         }
-        set cell [delay_cell [expr {$target - $latest}] [expr {[net_spread $net] > 30.0}]]
+        set cell [delay_cell [expr {$target - $latest}] [expr {[net_spread $net] > 30.0}] [llength $registers]]
         if {$cell eq ""} continue
         set pins {}
         foreach register $registers {

@@ -185,8 +185,57 @@ if {[env_var_equals ECO_SWAP_ONLY 1]} {
     set guarded [lsort -unique $guarded]
     utl::info FLW 966 "eco: [llength $guarded] cells of hold paths under $::env(ECO_HOLD_GUARD) ps held out of the setup swaps"
     set_dont_touch $guarded
+
+    # A level may hold ports by case analysis for the setup swaps alone
+    # (ECO_SETUP_CASE, pairs of port and value), as its functional mode
+    # does in sign-off. The top's flow leaves scan_en free, and its paths
+    # then read -140 ps at SS, which no mode of sign-off has (R28: sign-off
+    # read -28.9 ps on the same database); the swaps chased them and left
+    # the real paths.
+    set setup_case {}
+    if {[info exists ::env(ECO_SETUP_CASE)]} {
+        set setup_case $::env(ECO_SETUP_CASE)
+    }
+    foreach {port value} $setup_case {
+        set_case_analysis $value [get_ports $port]
+    }
+    if {[llength $setup_case]} {
+        report_eco case
+    }
     repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap \
         -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+
+    # The vt_swap sequence may also size a cell up (R28's top: BUFx3 to
+    # BUFx6f and BUFx6f to BUFx12f), and a wider cell on a routed database
+    # overlaps its neighbours and leaves its pins off the wires. Such a cell
+    # takes the flavour that the resizer chose in its own size, or its own
+    # master where that flavour is not at hand.
+    set sized_back 0
+    foreach inst [$block getInsts] {
+        set was $cell_master([$inst getName])
+        set now [[$inst getMaster] getName]
+        if {$now eq $was} continue
+        regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $was -> stem_was
+        regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $now -> stem_now flavour_now
+        if {![info exists stem_was] || ![info exists stem_now] || $stem_now ne $stem_was} {
+            set target $was
+            if {[info exists stem_was] && [info exists flavour_now]
+                    && [[ord::get_db] findMaster $stem_was$flavour_now] ne "NULL"} {
+                set target $stem_was$flavour_now
+            }
+            utl::info FLW 961 "eco: [$inst getName] sized to $now by the setup swaps, takes $target"
+            swap_instance $inst $target
+            incr sized_back
+        }
+        unset -nocomplain stem_was stem_now flavour_now
+    }
+    utl::info FLW 960 "eco: $sized_back cells sized by the setup swaps taken back to their own size"
+    if {[llength $setup_case]} {
+        report_eco case
+    }
+    foreach {port value} $setup_case {
+        unset_case_analysis [get_ports $port]
+    }
     unset_dont_touch $guarded
     report_eco setup
 

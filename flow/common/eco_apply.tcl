@@ -9,7 +9,8 @@
 # callback on a master swap either crashes (signal 11, without an
 # incremental route) or, with one started, took the wires off every net of
 # a swapped cell (R22: 84 open nets after 34 swaps). Here each swap keeps
-# every wire: the flavours of a cell have the same pins.
+# every wire: the flavours of a cell have the same pins, and a swap to a
+# master of another footprint or other pins stops the run.
 
 set db [odb::dbDatabase_create]
 odb::read_db $db $::env(ECO_BASE_ODB)
@@ -31,6 +32,15 @@ foreach line [split [read $channel] "\n"] {
     set master [$db findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
         utl::error FLW 965 "eco_apply: no instance '$name' or master '$master_name'"
+    }
+    # A flavour swap keeps the footprint and the pins; any other change
+    # would leave the routed wires off its pins
+    set old_master [$inst getMaster]
+    set old_pins [lsort [lmap mterm [$old_master getMTerms] {$mterm getName}]]
+    set new_pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    if {[$old_master getWidth] != [$master getWidth] || [$old_master getHeight] != [$master getHeight]
+            || $old_pins ne $new_pins} {
+        utl::error FLW 959 "eco_apply: $name would change its footprint or pins from [$old_master getName] to $master_name"
     }
     if {![$inst swapMaster $master]} {
         utl::error FLW 964 "eco_apply: $name could not take $master_name"
