@@ -90,8 +90,10 @@ TOP_INPUTS_eco       = flow/common/eco.tcl flow/common/eco_apply.tcl
 
 # The top's ECO swaps flavours only, within the RVT and LVT of its flow,
 # balances the lanes' clock pins, and holds scan_en low for its setup swaps,
-# as sign-off's functional mode does (flow/common/eco.tcl)
-TOP_ECO_ARGS := ECO_SWAP_ONLY=1 ECO_BALANCE_MASTERS=are_lane ECO_FLAVOURS='R L' ECO_SETUP_CASE='scan_en 0'
+# as sign-off's functional mode does; its setup margin is 20 ps
+# (flow/common/eco.tcl)
+TOP_ECO_ARGS := ECO_SWAP_ONLY=1 ECO_BALANCE_MASTERS=are_lane ECO_FLAVOURS='R L' ECO_SETUP_CASE='scan_en 0' \
+                ECO_SETUP_MARGIN=20
 
 TOP_KEY_synth     := $(call top_key,$(TOP_INPUTS_synth),,|Synthesis)
 TOP_KEY_views     := $(call top_key,$(TOP_INPUTS_views),$(TOP_ODB_are_lane) $(TOP_ODB_are_tracker),)

@@ -168,7 +168,7 @@ if {[env_var_equals ECO_SWAP_ONLY 1]} {
     # since a faster cell there breaks hold: on R22's lane the swaps sped
     # up addend_s5[219], whose scan hop into u_bypass/operand_s5[128]/SI
     # then read -6.0 ps at FF in sign-off (+2.5 ps on this session's view).
-    foreach {name value} {ECO_HOLD_GUARD 12 ECO_HOLD_TARGET 10} {
+    foreach {name value} {ECO_HOLD_GUARD 12 ECO_HOLD_TARGET 10 ECO_SETUP_MARGIN 10} {
         if {![info exists ::env($name)] || $::env($name) eq ""} {
             set ::env($name) $value
         }
@@ -202,7 +202,11 @@ if {[env_var_equals ECO_SWAP_ONLY 1]} {
     if {[llength $setup_case]} {
         report_eco case
     }
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap \
+    # ECO_SETUP_MARGIN covers the difference between this session's
+    # parasitics and sign-off's extraction: on R28's routed top this view
+    # read +8.4 ps after the swaps where sign-off read -1.0 ps on the same
+    # path (cmsg_ready into a resend-queue clock gate).
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap \
         -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 
     # The vt_swap sequence may also size a cell up (R28's top: BUFx3 to
