@@ -23,19 +23,19 @@ are_top,bench_ingress_gbps,435.4
 are_top,bench_ingress_window_end_ns,3339.3
 are_top,bench_ingress_window_start_ns,932
 are_top,bench_result_latency_cycles,8
-are_top,cell_area_um2,3867.48
+are_top,cell_area_um2,3871.6
 are_top,core_area_um2,76964.1
 are_top,die_area_um2,78240.3
 are_top,excepted_endpoints,732
 are_top,exceptions,10
-are_top,hold_slack_ns,0.010074
+are_top,hold_slack_ns,0.009913
 are_top,max_delays_ns,11.176
 are_top,period_ns,1.176
-are_top,power_mw,180.027
-are_top,setup_slack_ns,0.004757
-are_top,synth_cells,13181
-are_top,timed_endpoints,21430
-are_top,wire_length_um,326062
+are_top,power_mw,179.894
+are_top,setup_slack_ns,0.000692
+are_top,synth_cells,13207
+are_top,timed_endpoints,21434
+are_top,wire_length_um,333321
 are_tracker,bench_credit_latency_cycles,4
 are_tracker,bench_cycles,4834
 are_tracker,bench_ingress_gbps,435.4
