@@ -7,8 +7,9 @@ SIGNOFF_STEPS  := build/signoff/steps
 
 # The two partitions build side by side, the lane with eight threads and the
 # tracker with four, and the top with eight, the counts that their recorded
-# runs used. Each level's sign-off starts when its own build ends, so the
-# tracker's runs beside the lane's build and the lane's beside the top's.
+# runs used. A partition's sign-off starts when its own build ends, so the
+# tracker's runs beside the lane's build and the lane's beside the top's;
+# the top's starts once its build and both partitions' sign-off runs end.
 # Sign-off runs take four cores each, so no two steps together ask for more
 # than 12 of the 15 cores, and the three detailed routes (17, 10 and 20 GB)
 # never run at once.
@@ -72,7 +73,11 @@ signoff:
 signoff-step-run-are_lane:    signoff-step-build-are_lane
 signoff-step-run-are_tracker: signoff-step-build-are_tracker
 signoff-step-build-are_top:   signoff-step-build-are_lane signoff-step-build-are_tracker
-signoff-step-run-are_top:     signoff-step-build-are_top
+# The top's power and IR checks count each partition with the power of its
+# own sign-off run, so the top's run starts once those have ended: with the
+# top already built, R29's first make signoff ran all three at once, the
+# top's power check found no lane run yet and counted each lane with 0 mW.
+signoff-step-run-are_top:     signoff-step-build-are_top signoff-step-run-are_lane signoff-step-run-are_tracker
 
 # The lane ends with its ECO stage, the tracker with its stream-out.
 SIGNOFF_LAST_are_lane    := eco
