@@ -316,7 +316,7 @@ sign-off's port-skew check requires.
 2.1 Budgets as met
 ------------------
 
-The table gives, for run R26, the slack that each partition keeps inside
+The table gives, for run R29, the slack that each partition keeps inside
 its budgets (``make port-slack`` on its final netlist and sign-off's
 parasitics, under its own constraints in func mode) and the slack of the
 same ports in the flat timing of all levels (``make check-flat-timing
@@ -337,46 +337,46 @@ SS and hold at FF.
      - inputs
      - setup
      - 12.0 ps (``in_addr[1]``)
-     - 107.4 ps (``u_lane2``, into the input address register ``u_in.addr_s3``)
+     - 102.8 ps (``u_lane2``, into a register file's read enable)
    * - ``are_lane``
      - inputs
      - hold
      - 16.9 ps (a scan input)
-     - 57.3 ps (``u_lane2``, a scan input)
+     - 54.3 ps (``u_lane2``, a scan input)
    * - ``are_lane``
      - outputs
      - setup
      - 101.3 ps (``res_data[6]``)
-     - 553.4 ps (``u_lane2``, ``scan_out``)
+     - 558.5 ps (``u_lane2``, ``scan_out``)
    * - ``are_lane``
      - outputs
      - hold
      - 8.8 ps (``scan_out[1]``)
-     - 15.9 ps (``u_lane1`` into the egress skid buffer)
+     - 14.4 ps (``u_lane2`` into the egress output register ``u_egress.out_word``)
    * - ``are_tracker``
      - inputs
      - setup
-     - 8.2 ps (``in_slot[0]``, a register file's address)
-     - 442.2 ps (into a register file's read enable)
+     - 3.5 ps (``in_slot[2]``, a register file's address)
+     - 408.7 ps (into a register file's read address)
    * - ``are_tracker``
      - inputs
      - hold
-     - 20.1 ps (a scan input)
-     - 31.0 ps (a scan input)
+     - 12.2 ps (a scan input)
+     - 35.1 ps (a scan input)
    * - ``are_tracker``
      - outputs
      - setup
-     - 124.4 ps (``dec_accum``)
-     - 407.5 ps (into ``u_lane0``)
+     - 139.8 ps (``dec_accum``)
+     - 215.8 ps (into a credit-queue clock gate's enable in ``u_cmsg``)
    * - ``are_tracker``
      - outputs
      - hold
-     - 17.3 ps (``hdr_data[20]``)
-     - 12.8 ps (into the egress output register ``u_egress.out_word``)
+     - 21.2 ps (``hdr_data[1]``)
+     - 10.7 ps (into a resend-queue entry of ``u_cmsg``)
 
-Inside its budgets each partition keeps 8.2 to 20.1 ps at its tightest
+Inside its budgets each partition keeps 3.5 to 21.2 ps at its tightest
 ports, as its own run repairs only to its margins. Across the levels every
-port path has at least 12.8 ps of hold and 107.4 ps of setup: the top's
+port path has at least 10.7 ps of hold and 102.8 ps of setup: the top's
 side keeps the rest of each budget.
 
 
@@ -511,7 +511,8 @@ south edge has no pins.
 3.4 are_tracker
 ---------------
 
-The tracker's pins are given below in the tracker's frame (R0). Its west pins
+The tracker's pins are given below in the tracker's frame (R0), as placed
+in run R29 (``doc/pins/are_tracker.pins``). Its west pins
 lie on the edge above its two macros, level with the channel between the lane
 rows once the tracker is placed. The decision to the lanes leaves from the
 middle of the north edge, the same hop to the lanes on either side. The south
@@ -527,13 +528,13 @@ edge has no pins.
      - Pins
    * - west
      - M4
-     - y 57.7 to 89.1 (above the context macro), y 57.7 to 64.9
+     - y 57.7 to 89.1 (above the context macro), y 57.7 to 66.7
      - ``in_valid``, ``in_kind``, ``in_malformed``, ``in_slot``, ``in_beat``,
        ``in_child``, ``in_seq``, ``in_epoch``, ``pb_*``, ``nores``,
        ``hold_open``, ``msg_*`` (76 pins)
    * - east
      - M4
-     - whole edge, y 1.5 to 82.4
+     - whole edge, y 3.1 to 83.0
      - ``res_take``, ``hdr_valid``, ``hdr_data``, ``hold_complete``,
        ``ack_valid``, ``ack_data`` (84 pins)
    * - north, west part
@@ -547,14 +548,14 @@ edge has no pins.
        ``scan_en``, ``scan_in``, ``scan_out`` (14 pins)
    * - north, east part
      - M5
-     - 0.62 to 0.98 of the edge (x 40.8 to 64.6), x 40.9 to 47.8
+     - 0.62 to 0.98 of the edge (x 40.8 to 64.6), x 40.9 to 48.1
      - ``cmd_*`` (73 pins)
 
 
 4. Clock latencies
 ==================
 
-The planned latencies of ``clk`` at SS are given below with those of run R26,
+The planned latencies of ``clk`` at SS are given below with those of run R29,
 from the project's flat clock report on the final netlists and sign-off's
 parasitics of every level (``make check-clocks CHECK_FROM=signoff``, excerpt
 in ``runs/reports/flat_clocks.txt``) and from each partition's own sign-off
@@ -569,10 +570,10 @@ against the latency of the last row.
 
    * - Path
      - Planned
-     - Measured, SS (R26)
+     - Measured, SS (R29)
    * - top ``clk`` pin to each partition's ``clk`` pin
      - about 300 ps
-     - lanes 214.3 to 217.8 ps, tracker 287.2 ps (flat mean of the
+     - lanes 225.7 to 227.7 ps, tracker 302.4 ps (flat mean of the
        partition's flops less its own mean)
    * - lane ``clk`` pin to its flops
      - about 250 ps
@@ -582,19 +583,19 @@ against the latency of the last row.
      - 12.8 to 22.8 ps after the mean of its flops
    * - tracker ``clk`` pin to its flops
      - about 250 ps
-     - 235.1 ps mean, 45.3 ps spread
+     - 233.3 ps mean, 46.3 ps spread
    * - tracker ``clk`` pin to its register files
      - 0 to 20 ps before its flops
-     - 33.0 to 40.1 ps after the mean of its flops
+     - 36.8 to 38.2 ps after the mean of its flops
    * - top ``clk`` pin to the top's flops
      - about 550 ps
-     - 529.7 ps mean (501.5 to 556.0 ps)
+     - 535.0 ps mean (514.9 to 565.3 ps)
    * - engine ``clk`` port to any core sink, latest
      - at most 595 ps
-     - 564.5 ps (SS), 440.5 ps (TT), 370.7 ps (FF)
-   * - skew over all 18,738 core sinks, flat
+     - 574.3 ps (SS), 447.8 ps (TT), 376.6 ps (FF)
+   * - skew over all 18,739 core sinks, flat
      - at most 100 ps
-     - 96.9 ps (SS), 91.6 ps (TT), 88.2 ps (FF)
+     - 95.2 ps (SS), 89.0 ps (TT), 85.5 ps (FF)
 
 The register files are clocked after the mean of their partition's flops,
 not before it as planned; the partitions' own sign-off passes hold into and
@@ -641,7 +642,8 @@ Of the 3% per rail, each partition may drop 0.6% and the top 2.4%
 (lane, run R15) and 0.42% (tracker, run R11) at the TT corner with 1.5 mW per
 macro; the top's share is what is left after 0.6%. The partitions' M5 straps
 are 0.312 um wide from run R20 on, because the top's drop peaks in them; the
-tracker then dropped 0.36% (run R20).
+tracker then dropped 0.36% (run R20). In run R29 the lane dropped 0.355%,
+the tracker 0.476% and the top 2.20% at its worse rail.
 
 
 6. Hand-off views
@@ -758,7 +760,7 @@ instance is placed. ``make check-pin-orders-fails`` moves one lane pin by
 8. Power of the sustained workload
 ==================================
 
-Sign-off's power check of each level (run R26, TT corner, activity of the
+Sign-off's power check of each level (run R29, TT corner, activity of the
 level's bench run of the sustained workload at 850 MHz) gives the figures
 below. The register files have a typical view only and count at the 1.5 mW
 each that the sign-off configuration gives them, so every figure here is an
@@ -787,13 +789,13 @@ estimate, and the IR drops of section 5 rest on the same currents.
      - 1.2 mW
      - 0.29 mW
    * - ``are_top``, own cells
-     - 8.9 mW
+     - 8.8 mW
      - none
      - 5.8 mW
-     - 3.1 mW
+     - 3.0 mW
      - 0.03 mW
    * - whole engine
-     - 180.0 mW
+     - 179.9 mW
      - 27.0 mW
      -
      -
@@ -812,8 +814,8 @@ switching columns.
 The 25 chains and their ports are those of *kitale-are specification*,
 section 10.3. ``scan_en`` high selects shift on every chain; chains 0 to 23
 shift on ``clk`` and chain 24 on ``pclk``, at 100 MHz. The lengths below were
-counted by the scan shift check on the final netlists of runs R25 and
-R26, which gave equal lengths (``make check-scan``), which shifts a pattern through every chain. A chain
+counted by the scan shift check on the final netlists of run R29
+(``make check-scan``), which shifts a pattern through every chain. A chain
 marked inverting passes an odd number of the scan flops' inverting outputs
 (``SDFHx1`` has only ``QN``), so the tester reads its pattern inverted.
 
@@ -839,8 +841,8 @@ marked inverting passes an odd number of the scan flops' inverting outputs
    * - 20 to 23
      - ``clk``
      - top core logic
-     - 1,110, 1,111, 1,110, 1,111
-     - 21 and 23
+     - 1,110, 1,111, 1,111, 1,111
+     - 21, 22 and 23
    * - 24
      - ``pclk``
      - ``are_apb``
@@ -881,10 +883,10 @@ estimates until the chip's memories are characterized at each corner:
 11. Size
 ========
 
-The requirements estimated about 125,000 placed cells. Run R26 placed
-and routed 262,824 cells: 54,167 in each of the four lanes,
-23,715 in the tracker and 22,441 in the top (R25: 20,904 in the top; R26
-adds about 1,540 repeaters at the top, which the slew limit on its long
+The requirements estimated about 125,000 placed cells. Run R29 placed
+and routed 263,024 cells: 54,167 in each of the four lanes,
+23,816 in the tracker and 22,540 in the top (R25: 20,904 in the top; from
+R26 on about 1,540 repeaters at the top, which the slew limit on its long
 nets needs). The difference is
 in the lanes: each carries eight FP32 adders (about 4,700 cells each), which
 a rate of one 512-bit beat per cycle needs, and the lanes came out at 1.66

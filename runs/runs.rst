@@ -483,6 +483,36 @@ routed level its final cell area.
      - 0
      - 6
      - 3,872
+   * - R29
+     - are_lane
+     - ECO rerun with the footprint-keeping scripts (same swaps, byte-identical database); make signoff at 78ad85f: full sign-off PASS; equal to R27
+     - 39,939
+     - +7.6
+     - 0
+     - +21.2 / +5.8
+     - 0
+     - 0
+     - 6,135
+   * - R29
+     - are_tracker
+     - as in R28; full sign-off PASS in the make run
+     - 19,016
+     - +3.6
+     - 0
+     - +35.0 / +12.0
+     - 0
+     - 0
+     - 3,116
+   * - R29
+     - are_top
+     - rebuilt from the tree: leaf delay buffers sized for their load, lanes' pins to 595 ps, ECO swaps that keep footprints with scan_en low (c65fa4f, eb7ffea); route -23.2 ps, ECO +0.7 ps; record renewed (wire length +2.2 %); full sign-off PASS (30 checks); own checks PASS (flat skew 95.2 ps at SS)
+     - 13,207
+     - +0.7
+     - 0
+     - +29.1 / +9.9
+     - 0
+     - 0
+     - 3,872
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only

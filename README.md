@@ -20,72 +20,63 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 The targets of the specification are listed below with what the runs measured,
 in the runs named (records in `runs/`). The routed figures are sign-off's
 (`signoff run`, extracted, at SS, TT and FF), except where a row names an own
-check of the project (`make own-checks`). They come from R28
-(`runs/R28-rtl-fixes-make-signoff.rst`), the `make signoff` run on the RTL
-of commit 4411265, in which the lane and the tracker gave SIGNOFF PASS and
-the top SIGNOFF FAIL: the top's figures below are measured on a database
-that is not signed off. R27 (`runs/R27-clean-make-signoff.rst`) signed off
-every level on the RTL before 4411265.
+check of the project (`make own-checks`). They come from R29
+(`runs/R29-top-tree-and-eco-make-signoff.rst`), the `make signoff` run at
+commit 78ad85f on the RTL of commit 4411265, in which every level gave
+SIGNOFF PASS.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R28 (bench in every full sign-off) |
-| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R28 |
-| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R28 |
-| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts, 20 of 20 at every level | R28 |
-| coverage, lines and branches | 90% | top 100/99.7%, lane 100/100%, tracker 100/99.2% | R28 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18; lane 30, 19; tracker 28, 20 | R28 |
-| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +3.6 / +12.0 ps; top +2.3 / +10.4 ps (not signed off) | R28 |
-| flat setup and hold across levels (own check) | no negative slack | func: setup +5.8 ps SS, hold +21.2 ps SS and +5.8 ps FF; shift passes; the check fails on the one partly routed net that the ECO left | R28 (script fixed after the run, then run alone on R28's files) |
-| core insertion delay (own flat clock report) | at most 595 ps | 563.9 ps SS, 435.0 ps TT, 366.6 ps FF at the latest sink | R28 |
-| core skew, all levels (own flat clock report) | at most 100 ps | 103.3 ps SS (a miss; R27 96.9 ps), 90.6 ps TT, 87.5 ps FF over 18,739 core sinks | R28 |
-| clock slew | at most 60 ps | lane and tracker pass; top 62.95 ps at TT, 23 of 4,645 pins over (R27 passed) | R28 |
-| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.58%, top 8.12%; whole engine 7.30% | R28 (`scripts/cell_shares.py`) |
-| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 2.76%, top 0% | R28 |
-| slew at SS, TT, FF | at most 0.32 ns | every level passes; top worst 0.3002 ns at SS (`wire11835/A`) | R28 |
-| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.476%, top 2.20% at the worse rail | R28 |
-| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 179.9 mW, most of it in the register files' typical-only views | R28 |
-| DRC, LVS | clean | lane and tracker clean; top 6 DRC markers and 2 shorts at two buffers that the ECO widened | R28 |
-| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists (18,905 scan flops); four-state reset passes | R28 |
-| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,016, 13,207; placed and routed 54,167, 23,816 and 22,562 | R28 |
-| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R28 |
+| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R29 (bench in every full sign-off) |
+| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R29 |
+| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R29 |
+| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts, 20 of 20 at every level | R29 |
+| coverage, lines and branches | 90% | top 100/99.7%, lane 100/100%, tracker 100/99.2% | R29 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18; lane 30, 19; tracker 28, 20 | R29 |
+| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +3.6 / +12.0 ps; top +0.7 / +9.9 ps | R29 |
+| flat setup and hold across levels (own check) | no negative slack | func: setup +5.8 ps SS, hold +21.2 ps SS and +5.8 ps FF; shift passes | R29 |
+| core insertion delay (own flat clock report) | at most 595 ps | 574.3 ps SS, 447.8 ps TT, 376.6 ps FF at the latest sink | R29 |
+| core skew, all levels (own flat clock report) | at most 100 ps | 95.2 ps SS (R28 103.3 ps), 89.0 ps TT, 85.5 ps FF over 18,739 core sinks | R29 |
+| clock slew | at most 60 ps | every level passes; top worst 48.6 ps at TT (R28 62.95 ps) | R29 |
+| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.58%, top 8.04%; whole engine 7.29% | R29 (`scripts/cell_shares.py`) |
+| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 2.76%, top 0% | R29 |
+| slew at SS, TT, FF | at most 0.32 ns | every level passes; top worst 0.2991 ns at SS (`wire11813/A`) | R29 |
+| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.476%, top 2.20% at the worse rail | R29 |
+| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 179.9 mW, most of it in the register files' typical-only views | R29 |
+| DRC, LVS | clean | every level clean | R29 |
+| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists (18,905 scan flops); four-state reset passes | R29 |
+| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,016, 13,207; placed and routed 54,167, 23,816 and 22,540 | R29 |
+| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R29 |
 
 The design is larger than the requirements' estimate of about 125,000
 placed cells: four lanes of 54,167, the tracker's 23,816 and the top's
-22,562 (R28) give 263,046. The lanes carry eight FP32 adders each (about
+22,540 (R29) give 263,024. The lanes carry eight FP32 adders each (about
 4,700 cells an adder), which the rate of one beat per cycle needs.
 
 ## Status
 
-The design on the current RTL is not signed off at the top. Commit 4411265
-changed the RTL: APB accesses reach their register whatever `paddr[1:0]`,
-and credits and resend requests leave in turn, so every expiry is served
-at a short `TIMEOUT` (interface, sections 1, 2 and 9). Run R28
-(`runs/R28-rtl-fixes-make-signoff.rst`) is `make signoff` at commit
-26c8d47, in a build folder whose partitions had been built from the same
-committed inputs with the targets that its build steps call. It gave
-SIGNOFF PASS on the lane (29 checks, every figure as in R27) and on the
-tracker (29 checks), and SIGNOFF FAIL on the top (22 passed; failed:
-structure, placement, routing, drc, lvs, parasitics, clocks, record), so
-make exited with status 2. In the same run the own checks failed on the
-flat skew at SS (103.3 ps against 100 ps) and on the flat timing check,
-which stopped on a top-level port among the unannotated drivers (a defect
-of its script, mended after the run; run again alone on R28's files it
-measures func setup +5.8 ps at SS and fails only on the net that the ECO
-left partly routed); the
-hold-buffer and SLVT shares, the scan shift through all 25 chains and the
-four-state reset passed. The top's structure miss (the unread
-`paddr[1:0]`) is answered by an `[[allow]]` entry, and sign-off's
-structure check passes with it on R28's top; every other miss stands in
-`signoff/pending` with its figure and cause. Tag v1.0 (a182578) is the
-last signed-off design (R27), on the RTL before 4411265. CI dry runs from
-clean clones with an empty HOME passed at 26c8d47 (rc 0, 935 s) and at
-926e597, which holds the pending list and the top's `[[allow]]` entry (rc
-0, 906 s) and at c34775e (rc 0, 881 s); later commits change the README
-only. The RTL was frozen at commit 882da4c
-(specification, section 15); the later changes are 1ebae45 (narrowed after
-it), which keeps `res_ready` out of the egress skid gates' enables, and
-4411265.
+Every level is signed off on the current RTL. Commit 4411265 changed the
+RTL: APB accesses reach their register whatever `paddr[1:0]`, and credits
+and resend requests leave in turn, so every expiry is served at a short
+`TIMEOUT` (interface, sections 1, 2 and 9). Run R29
+(`runs/R29-top-tree-and-eco-make-signoff.rst`) is `make signoff` at commit
+78ad85f, in a build folder whose partitions and top had been built from
+the same committed inputs with the targets that its build steps call. It
+gave SIGNOFF PASS on the lane (29 checks), the tracker (29 checks) and the
+top (30 checks), and every own check passed, so make exited with status 0
+(23:42 to 01:09). The top was rebuilt from its clock
+tree: the ECO's setup swaps keep every cell's footprint, and hold
+`scan_en` low as sign-off's func mode does; a leaf delay buffer that
+drives more than 24 registers is no BUFx4; the partitions' clock pins
+may be delayed up to the specification's insertion limit of 595 ps on the
+estimate (these mend the three causes of R28's misses at the top). Tag v1.0 (a182578) is the
+release of the design on the RTL before 4411265 (R27). A CI dry run from
+a clean clone of 7758965, which holds every script and setting of R29 and
+the emptied pending list, with an empty HOME passed (rc 0, about 760 s);
+later commits change documents and run records only. The
+RTL was frozen at commit 882da4c (specification, section 15); the later
+changes are 1ebae45 (narrowed after it), which keeps `res_ready` out of
+the egress skid gates' enables, and 4411265.
 
 Closed: the specification, interface and integration notes (with the
 budgets as met and clock latencies, power by level, scan chains and resets,
@@ -98,45 +89,26 @@ expiry service at `TIMEOUT` 12 with 30 idle slots, credits and resend
 requests in turn, outputs quiet from the fourth edge of a core reset);
 constraints, sign-off configurations and the flow of every level through
 GDS with an ECO stage; `make signoff`, which builds and judges every
-level and runs every own check, with SIGNOFF PASS at every level on the RTL
-before 4411265 (R27) and on both partitions after it (R28);
-the top's data slew, by a bound of 100 um on the repeater spacing of the
-global route's repair, with the nets of tight input-port paths kept out of the
-bound; the top's hold and its scan-enable slew; the flat skew (R27); every
-own check with its failure case; the run excerpts; `make handoff` and the
-pin-order check (R27); the release note of 1.0 (`doc/release.rst`, tag
-v1.0 at a182578, which predates both mends).
+level and runs every own check, with SIGNOFF PASS at every level on the
+current RTL (R29); the top's data and clock slew, hold and scan-enable
+slew; the flat skew; every own check with its failure case; the run
+excerpts; `make handoff`, the pin-order check and `make port-slack` on
+R29's databases; the release note of 1.0 (`doc/release.rst`, tag v1.0 at
+a182578, which predates both mends). No ECO script or patch of an earlier
+metal change exists, so none is kept outside the build.
 
 Open:
 
-* The top on the RTL of 4411265 (R28). The ECO's setup step widened two
-  repeaters on the routed database (`rebuffer5282` from BUFx3 to BUFx6f,
-  `wire11823` from BUFx6f to BUFx12f): the three overlaps, the M1 shorts,
-  6 DRC markers, 2 LVS shorts and the partial parasitics of one net all
-  lie at those two cells, and the final database before the ECO is legal.
-  The route stage read -28.9 ps at SS and the ECO +2.3 ps, so holding the
-  swaps to equal widths must be judged again for setup. The clock slew at
-  TT (62.95 ps at `u_ingress.ready_late`, 23 pins over 60 ps) sits on a
-  west-side leaf that took 20 remote registers after the tree, among them
-  the new `u_cmsg.resend_turn`; not yet read further. The wire length
-  rose 2.1 % over the recorded figure. Each is a row of `signoff/pending`.
-* Own checks on R28: the flat skew at SS is 103.3 ps against 100 ps (the
-  lanes' earliest sinks at 460.6 ps, the top's latest at 563.9 ps), and
-  the flat timing check fails on the net that the ECO left partly routed.
-  Both are rows of `signoff/pending`.
-* R28's `make signoff` did not start from a clean checkout: the
-  partitions' builds came from the same make targets, run on the same
-  committed inputs a little earlier in the same build folder, and the top
-  went on from a tree database built there (the tree was chosen among
-  three, see R28). A `make signoff` from a clean checkout of the current
-  commit (about five hours) has not been run.
-* The integration notes' port-budget slack (section 2.1), clock latencies
-  (section 4), power by level and cell counts are R26's figures (equal to
-  R27's), read on the layout before 4411265; `make port-slack`, `make
-  handoff` and the pin-order check have not been run on R28's databases.
-  The own checks' excerpts in `runs/reports/` (`flat_timing.txt`,
-  `flat_clocks.txt`, `scan_and_reset.txt`, `cell_shares.txt`,
-  `port_slack.txt`) are still R27's; the sign-off excerpts are R28's.
+* R29's `make signoff` did not start from a clean checkout: the
+  partitions' builds came from R28's build folder (their inputs unchanged
+  since), and the top was built there from its tree database by `make
+  top-eco`, the target that the run's build step calls. A `make signoff`
+  from a clean checkout of the current commit (about five hours) has not
+  been run, and no release run (`--release`) or release note was made for
+  the current RTL.
+* The top's setup slack at SS is +0.7 ps, on a path from `cmsg_ready`
+  into a resend-queue clock gate whose AND4x2 enable driver drives 37 fF
+  of wire from far away; the ECO's flavour swaps reach no further there.
 * Survivors of the mutant draw: top 95 (bit 27 of a 32-bit counter, 2^27
   events away) and 109 (`u_reset.east_rst_n` stuck at 1 in the reset of
   `u_egress.res_valid`, which differs at the pins only for an `rst_n`
@@ -158,11 +130,13 @@ Open:
   the configuration again before the next core reset (interface
   specification, section 7); R18 shows that sequence working.
 * The ECO's own two-corner view of the top reads impossible figures after
-  its hold step (about -1,300 ps of setup) and port slews of up to 1.1 ns
-  that sign-off does not see; its swaps are judged by sign-off only.
-* Sign-off's `ir` check of the top gave every lane 0 mW, without a failure,
-  while the lane's own sign-off folder was missing; the top's IR figures
-  here come from runs made after the partitions' own sign-off runs.
+  its hold step (about -1,400 ps of setup, once a flop's swap is taken
+  back) and port slews of up to 1.1 ns that sign-off does not see; its
+  swaps are judged by sign-off only.
+* Sign-off's power and IR checks of the top count each partition with its
+  own sign-off run's power, and count a lane with 0 mW, without a failure,
+  while that run is missing or under way (R29's first `make signoff`); the
+  top's sign-off step now waits for both partitions' runs.
 
 
 ## Building and checking
@@ -207,8 +181,8 @@ verdict reader, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, `signoff run --early` at
 every level, the lane through global placement and the floorplan check on it,
 and the floorplan check on a bad input, which must fail. From a clean clone
-of c34775e with an empty HOME it passed in 881 s (`.ci/run`, rc 0, 19:41
-to 19:55).
+of 7758965 with an empty HOME it passed in about 760 s (`.ci/run`, rc 0,
+01:02 to 01:15).
 
 `build/` holds every result and is not committed. A stage of the flow is run
 again when the content of its inputs changes.
