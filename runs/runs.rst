@@ -513,6 +513,36 @@ routed level its final cell area.
      - 0
      - 0
      - 3,872
+   * - R30
+     - are_lane
+     - make signoff from a clean checkout at 474102f (flow inputs of 78ad85f); full sign-off PASS (29 checks); equal to R29
+     - 39,939
+     - +7.6
+     - 0
+     - +21.2 / +5.8
+     - 0
+     - 0
+     - 6,135
+   * - R30
+     - are_tracker
+     - as above; full sign-off PASS (28 checks, lock N/A in the make run, passed in a run of its own); equal to R29
+     - 19,016
+     - +3.6
+     - 0
+     - +35.0 / +12.0
+     - 0
+     - 0
+     - 3,116
+   * - R30
+     - are_top
+     - as above; full sign-off PASS (30 checks), record 21 of 21; own checks PASS; equal to R29
+     - 13,207
+     - +0.7
+     - 0
+     - +29.1 / +9.9
+     - 0
+     - 0
+     - 3,872
 
 R01 compares the lane's accumulate loop after synthesis at an ABC delay
 target of 1176 ps and of 960 ps. R05 is ``signoff run --only

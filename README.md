@@ -20,123 +20,115 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 The targets of the specification are listed below with what the runs measured,
 in the runs named (records in `runs/`). The routed figures are sign-off's
 (`signoff run`, extracted, at SS, TT and FF), except where a row names an own
-check of the project (`make own-checks`). They come from R29
-(`runs/R29-top-tree-and-eco-make-signoff.rst`), the `make signoff` run at
-commit 78ad85f on the RTL of commit 4411265, in which every level gave
-SIGNOFF PASS.
+check of the project (`make own-checks`). They come from R30
+(`runs/R30-clean-make-signoff.rst`), one `make signoff` in a clean clone of
+commit 474102f with an empty build folder, in which every level gave
+SIGNOFF PASS and every own check passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R29 (bench in every full sign-off) |
-| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R29 |
-| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R29 |
-| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts, 20 of 20 at every level | R29 |
-| coverage, lines and branches | 90% | top 100/99.7%, lane 100/100%, tracker 100/99.2% | R29 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18; lane 30, 19; tracker 28, 20 | R29 |
-| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +3.6 / +12.0 ps; top +0.7 / +9.9 ps | R29 |
-| flat setup and hold across levels (own check) | no negative slack | func: setup +5.8 ps SS, hold +21.2 ps SS and +5.8 ps FF; shift passes | R29 |
-| core insertion delay (own flat clock report) | at most 595 ps | 574.3 ps SS, 447.8 ps TT, 376.6 ps FF at the latest sink | R29 |
-| core skew, all levels (own flat clock report) | at most 100 ps | 95.2 ps SS (R28 103.3 ps), 89.0 ps TT, 85.5 ps FF over 18,739 core sinks | R29 |
-| clock slew | at most 60 ps | every level passes; top worst 48.6 ps at TT (R28 62.95 ps) | R29 |
-| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.58%, top 8.04%; whole engine 7.29% | R29 (`scripts/cell_shares.py`) |
-| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 2.76%, top 0% | R29 |
-| slew at SS, TT, FF | at most 0.32 ns | every level passes; top worst 0.2991 ns at SS (`wire11813/A`) | R29 |
-| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.476%, top 2.20% at the worse rail | R29 |
-| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 179.9 mW, most of it in the register files' typical-only views | R29 |
-| DRC, LVS | clean | every level clean | R29 |
-| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists (18,905 scan flops); four-state reset passes | R29 |
-| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,016, 13,207; placed and routed 54,167, 23,816 and 22,540 | R29 |
-| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R29 |
+| sustained contribution rate (`FIGURE ingress_gbps`) | at least 435 Gb/s | 435.4 Gb/s | R30 (bench in every full sign-off) |
+| last beat in to result out (`FIGURE result_latency_cycles`) | at most 15 cycles | 8 | R30 |
+| parent ack to credit (`FIGURE credit_latency_cycles`) | at most 6 cycles | 4 | R30 |
+| bench, every level, RTL and netlists | every run passes | 10 of 10 tests on RTL; synthesized and final netlists from four starts, 20 of 20 at every level | R30 |
+| coverage, lines and branches | 90% | top 100/99.7%, lane 100/100%, tracker 100/99.2% | R30 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30, 18; lane 30, 19; tracker 28, 20 | R30 |
+| setup and hold at SS and FF, 5% OCV, extracted | no negative slack | lane +7.6 ps setup SS, +5.8 ps hold FF; tracker +3.6 / +12.0 ps; top +0.7 / +9.9 ps | R30 |
+| flat setup and hold across levels (own check) | no negative slack | func: setup +5.8 ps SS, hold +21.2 ps SS and +5.8 ps FF; shift passes | R30 |
+| core insertion delay (own flat clock report) | at most 595 ps | 574.3 ps SS, 447.8 ps TT, 376.6 ps FF at the latest sink | R30 |
+| core skew, all levels (own flat clock report) | at most 100 ps | 95.2 ps SS, 89.0 ps TT, 85.5 ps FF over 18,739 core sinks | R30 |
+| clock slew | at most 60 ps | every level passes; top worst 48.6 ps at TT | R30 |
+| hold buffers (own check) | under 10% of cell area | lane 7.00%, tracker 8.58%, top 8.04%; whole engine 7.29% | R30 (`scripts/cell_shares.py`) |
+| SLVT share (own check) | at most 35% of cells | lane 13.69%, tracker 2.76%, top 0% | R30 |
+| slew at SS, TT, FF | at most 0.32 ns | every level passes; top worst 0.2991 ns at SS (`wire11813/A`) | R30 |
+| static IR drop | 0.6% partition, 2.4% top | lane 0.355%, tracker 0.476%, top 2.20% at the worse rail | R30 |
+| power, workload at 850 MHz | none (estimate) | lane 38.4 mW, tracker 17.3 mW, whole engine 179.9 mW, most of it in the register files' typical-only views | R30 |
+| DRC, LVS | clean | every level clean | R30 |
+| scan shift through all 25 chains (own check) | every chain passes | 25 of 25 on the final netlists (18,905 scan flops); four-state reset passes | R30 |
+| cells (lane, tracker, top) | 24,000, 18,000, 11,000 (estimates) | synthesized 39,939, 19,016, 13,207; placed and routed 54,167, 23,816 and 22,540 | R30 |
+| outline | about 2:1; frozen outline as goal | 394.8 x 198.2 um (1.99:1); every level meets its `die_area_um2` goal | R30 |
 
 The design is larger than the requirements' estimate of about 125,000
 placed cells: four lanes of 54,167, the tracker's 23,816 and the top's
-22,540 (R29) give 263,024. The lanes carry eight FP32 adders each (about
+22,540 (R30) give 263,024. The lanes carry eight FP32 adders each (about
 4,700 cells an adder), which the rate of one beat per cycle needs.
 
 ## Status
 
-Every level is signed off on the current RTL. Commit 4411265 changed the
-RTL: APB accesses reach their register whatever `paddr[1:0]`, and credits
-and resend requests leave in turn, so every expiry is served at a short
-`TIMEOUT` (interface, sections 1, 2 and 9). Run R29
-(`runs/R29-top-tree-and-eco-make-signoff.rst`) is `make signoff` at commit
-78ad85f, in a build folder whose partitions and top had been built from
-the same committed inputs with the targets that its build steps call. It
-gave SIGNOFF PASS on the lane (29 checks), the tracker (29 checks) and the
-top (30 checks), and every own check passed, so make exited with status 0
-(23:42 to 01:09). The top was rebuilt from its clock
-tree: the ECO's setup swaps keep every cell's footprint, and hold
-`scan_en` low as sign-off's func mode does; a leaf delay buffer that
-drives more than 24 registers is no BUFx4; the partitions' clock pins
-may be delayed up to the specification's insertion limit of 595 ps on the
-estimate (these mend the three causes of R28's misses at the top). Tag v1.0 (a182578) is the
-release of the design on the RTL before 4411265 (R27). A CI dry run from
-a clean clone of 7758965, which holds every script and setting of R29 and
-the emptied pending list, with an empty HOME passed (rc 0, about 760 s);
-later commits change documents and run records only. The
-RTL was frozen at commit 882da4c (specification, section 15); the later
-changes are 1ebae45 (narrowed after it), which keeps `res_ready` out of
-the egress skid gates' enables, and 4411265.
+Every level is signed off on the current RTL, constraints and flow. Run R30
+(`runs/R30-clean-make-signoff.rst`) is one `make signoff` in a clean clone
+of commit 474102f with an empty build folder (02:19 to 08:33): it built
+every level from the RTL to GDS, ECOs included, gave SIGNOFF PASS on the
+lane (29 checks), the tracker (28 checks) and the top (30 checks), and
+every own check passed, so make exited with status 0. The tracker's lock
+check found nothing to compare in that run (N/A, its run started before
+the clone had the original of the locked limits beside it); it passed in a
+run of its own on the same clone (`signoff run signoff/are_tracker.toml
+--only lock`), and the lane's and top's runs passed it. A CI dry run
+from a clean clone of 474102f with an empty HOME passed (`.ci/run`, rc 0,
+05:05 to 05:20); later commits change documents and run records only.
+
+The RTL was frozen at commit 882da4c (specification, section 15); the
+later changes are 1ebae45 (narrowed after it), which keeps `res_ready` out
+of the egress skid gates' enables, and 4411265, with which APB accesses
+reach their register whatever `paddr[1:0]`, and credits and resend
+requests leave in turn, so every expiry is served at a short `TIMEOUT`
+(interface, sections 1, 2 and 9). Tag v1.0 (a182578) is the release of
+the design on the RTL before 4411265.
 
 Closed: the specification, interface and integration notes (with the
 budgets as met and clock latencies, power by level, scan chains and resets,
 the figures that rest on typical-only views, and the design's size); both
 review tables and the model check's finding; the two Murphi models; the
-reference model and case generator; all RTL at full size, with APB byte
-addresses and the order of credits and resend requests mended (4411265);
-the top testbench with the tests of R18 and R28 (byte addresses, the
-expiry service at `TIMEOUT` 12 with 30 idle slots, credits and resend
-requests in turn, outputs quiet from the fourth edge of a core reset);
-constraints, sign-off configurations and the flow of every level through
-GDS with an ECO stage; `make signoff`, which builds and judges every
-level and runs every own check, with SIGNOFF PASS at every level on the
-current RTL (R29); the top's data and clock slew, hold and scan-enable
-slew; the flat skew; every own check with its failure case; the run
-excerpts; `make handoff`, the pin-order check and `make port-slack` on
-R29's databases; the release note of 1.0 (`doc/release.rst`, tag v1.0 at
-a182578, which predates both mends). No ECO script or patch of an earlier
-metal change exists, so none is kept outside the build.
+reference model and case generator; all RTL at full size; the top
+testbench with its tests of byte addresses, the expiry service at
+`TIMEOUT` 12 with 30 idle slots, credits and resend requests in turn, and
+outputs quiet from the fourth edge of a core reset; constraints, sign-off
+configurations and the flow of every level through GDS with an ECO stage;
+`make signoff`, which builds and judges every level from a clean checkout
+and runs every own check, with SIGNOFF PASS at every level on the current
+RTL (R30); every own check with its failure case; the run excerpts; `make
+handoff`, the pin-order check and `make port-slack` on R29's databases, whose sign-off figures R30 repeats; the release
+note of 1.0 (`doc/release.rst`, tag v1.0 at a182578). No ECO script or
+patch of an earlier metal change exists, so none is kept outside the
+build.
 
 Open:
 
-* R29's `make signoff` did not start from a clean checkout: the
-  partitions' builds came from R28's build folder (their inputs unchanged
-  since), and the top was built there from its tree database by `make
-  top-eco`, the target that the run's build step calls. A `make signoff`
-  from a clean checkout of the current commit (about five hours) has not
-  been run, and no release run (`--release`) or release note was made for
-  the current RTL.
+* No release run (`signoff run --release`) and no release note were made
+  for the current RTL; the release 1.0 predates commit 4411265.
 * The top's setup slack at SS is +0.7 ps, on a path from `cmsg_ready`
   into a resend-queue clock gate whose AND4x2 enable driver drives 37 fF
   of wire from far away; the ECO's flavour swaps reach no further there.
 * Survivors of the mutant draw: top 95 (bit 27 of a 32-bit counter, 2^27
   events away) and 109 (`u_reset.east_rst_n` stuck at 1 in the reset of
   `u_egress.res_valid`, which differs at the pins only for an `rst_n`
-  pulse under 3 cycles, shorter than the interface allows; the test added
-  for it in R28 does not kill it), lane 99 and tracker 5 (no effect at the
+  pulse under 3 cycles, shorter than the interface allows; the bench's
+  test for it does not kill it), lane 99 and tracker 5 (no effect at the
   ports), tracker 22 (an order that the interface leaves free).
 * The bench checks `pready` from the sixth `pclk` edge after `presetn`
   falls, and `pslverr` and `prdata` from the same edge, where the interface
   (section 7.4) says from the third.
 * The top's cone of `cmsg_ready` at placement (`gate_enables.tcl`) counts
   no level for a buffer, and the post-tree walk to the same gates
-  (`post_cts.tcl`) counts every cell, so since 4411265 the gates of
-  `cmsg_ready` keep their enable drivers at the pin and get no delay
-  buffer. The same rule in both walks gave -41.2 ps after the tree against
-  -9.2 ps (R28).
+  (`post_cts.tcl`) counts every cell, so the gates of `cmsg_ready` keep
+  their enable drivers at the pin and get no delay buffer.
 * `ADDERS` accepts only 8 in this RTL (no second pass over a beat), which the
   specification states.
 * After `presetn` alone the EPOCH shadow returns to 0, so software must write
   the configuration again before the next core reset (interface
-  specification, section 7); R18 shows that sequence working.
+  specification, section 7); the bench shows that sequence working.
 * The ECO's own two-corner view of the top reads impossible figures after
   its hold step (about -1,400 ps of setup, once a flop's swap is taken
   back) and port slews of up to 1.1 ns that sign-off does not see; its
   swaps are judged by sign-off only.
 * Sign-off's power and IR checks of the top count each partition with its
   own sign-off run's power, and count a lane with 0 mW, without a failure,
-  while that run is missing or under way (R29's first `make signoff`); the
-  top's sign-off step now waits for both partitions' runs.
+  while that run is missing or under way; `make signoff` therefore starts
+  the top's sign-off after both partitions' runs.
+* Sign-off's lock check compares nothing, and reads N/A rather than
+  failing, in a checkout that does not lie beside the original of the
+  locked limits (the tracker's run in R30).
 
 
 ## Building and checking
@@ -181,8 +173,8 @@ verdict reader, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, `signoff run --early` at
 every level, the lane through global placement and the floorplan check on it,
 and the floorplan check on a bad input, which must fail. From a clean clone
-of 7758965 with an empty HOME it passed in about 760 s (`.ci/run`, rc 0,
-01:02 to 01:15).
+of 474102f with an empty HOME it passed in about 910 s (`.ci/run`, rc 0,
+05:05 to 05:20).
 
 `build/` holds every result and is not committed. A stage of the flow is run
 again when the content of its inputs changes.
