@@ -316,7 +316,7 @@ sign-off's port-skew check requires.
 2.1 Budgets as met
 ------------------
 
-The table gives, for run R29, the slack that each partition keeps inside
+The table gives, for run R30, the slack that each partition keeps inside
 its budgets (``make port-slack`` on its final netlist and sign-off's
 parasitics, under its own constraints in func mode) and the slack of the
 same ports in the flat timing of all levels (``make check-flat-timing
@@ -512,7 +512,7 @@ south edge has no pins.
 ---------------
 
 The tracker's pins are given below in the tracker's frame (R0), as placed
-in run R29 (``doc/pins/are_tracker.pins``). Its west pins
+in run R30 (``doc/pins/are_tracker.pins``). Its west pins
 lie on the edge above its two macros, level with the channel between the lane
 rows once the tracker is placed. The decision to the lanes leaves from the
 middle of the north edge, the same hop to the lanes on either side. The south
@@ -555,7 +555,7 @@ edge has no pins.
 4. Clock latencies
 ==================
 
-The planned latencies of ``clk`` at SS are given below with those of run R29,
+The planned latencies of ``clk`` at SS are given below with those of run R30,
 from the project's flat clock report on the final netlists and sign-off's
 parasitics of every level (``make check-clocks CHECK_FROM=signoff``, excerpt
 in ``runs/reports/flat_clocks.txt``) and from each partition's own sign-off
@@ -570,7 +570,7 @@ against the latency of the last row.
 
    * - Path
      - Planned
-     - Measured, SS (R29)
+     - Measured, SS (R30)
    * - top ``clk`` pin to each partition's ``clk`` pin
      - about 300 ps
      - lanes 225.7 to 227.7 ps, tracker 302.4 ps (flat mean of the
@@ -642,7 +642,7 @@ Of the 3% per rail, each partition may drop 0.6% and the top 2.4%
 (lane, run R15) and 0.42% (tracker, run R11) at the TT corner with 1.5 mW per
 macro; the top's share is what is left after 0.6%. The partitions' M5 straps
 are 0.312 um wide from run R20 on, because the top's drop peaks in them; the
-tracker then dropped 0.36% (run R20). In run R29 the lane dropped 0.355%,
+tracker then dropped 0.36% (run R20). In run R30 the lane dropped 0.355%,
 the tracker 0.476% and the top 2.20% at its worse rail.
 
 
@@ -760,7 +760,7 @@ instance is placed. ``make check-pin-orders-fails`` moves one lane pin by
 8. Power of the sustained workload
 ==================================
 
-Sign-off's power check of each level (run R29, TT corner, activity of the
+Sign-off's power check of each level (run R30, TT corner, activity of the
 level's bench run of the sustained workload at 850 MHz) gives the figures
 below. The register files have a typical view only and count at the 1.5 mW
 each that the sign-off configuration gives them, so every figure here is an
@@ -814,7 +814,7 @@ switching columns.
 The 25 chains and their ports are those of *kitale-are specification*,
 section 10.3. ``scan_en`` high selects shift on every chain; chains 0 to 23
 shift on ``clk`` and chain 24 on ``pclk``, at 100 MHz. The lengths below were
-counted by the scan shift check on the final netlists of run R29
+counted by the scan shift check on the final netlists of run R30
 (``make check-scan``), which shifts a pattern through every chain. A chain
 marked inverting passes an odd number of the scan flops' inverting outputs
 (``SDFHx1`` has only ``QN``), so the tester reads its pattern inverted.
@@ -883,7 +883,7 @@ estimates until the chip's memories are characterized at each corner:
 11. Size
 ========
 
-The requirements estimated about 125,000 placed cells. Run R29 placed
+The requirements estimated about 125,000 placed cells. Run R30 placed
 and routed 263,024 cells: 54,167 in each of the four lanes,
 23,816 in the tracker and 22,540 in the top (R25: 20,904 in the top; from
 R26 on about 1,540 repeaters at the top, which the slew limit on its long

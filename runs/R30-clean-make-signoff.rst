@@ -129,8 +129,28 @@ reports (3 of 3 excerpts complete).
 Other runs
 ==========
 
-* A CI dry run from a clean clone of 474102f with an empty HOME
-  (``.ci/run``) passed: rc 0, 05:05 to 05:20.
+After the make run, in the same clone:
+
+* ``make handoff`` (rc 0), then ``make check-pin-orders
+  check-pin-orders-fails``: 1,431 pins of 5 instances within 1 nm, and
+  the planted 2 nm move of ``res_data[99]`` fails at each of the four
+  lanes. The partitions' pin orders in ``build/handoff`` equal
+  ``doc/pins/are_lane.pins`` and ``doc/pins/are_tracker.pins`` apart from
+  their comment lines.
+* ``make port-slack port-slack-fails CHECK_FROM=signoff`` (rc 0, to
+  08:43): every line as in R29 (the tracker keeps 3.5 ps of setup at
+  ``in_slot[2]`` and 12.2 ps of hold at a scan input; the lane 12.0 and
+  16.9 ps), and the run without its SPEF fails.
+
+The excerpts ``runs/reports/flat_clocks.txt``, ``flat_timing.txt``,
+``scan_and_reset.txt`` and ``port_slack.txt`` now name this run: the
+output of this run's own-checks step and of its port-slack run equals
+their bodies line for line, so only their first lines changed. The
+integration notes' figures from R29 (budgets as met, tracker pins, clock
+latencies, IR drop, power, scan chains, size) are R30's too and name R30.
+
+A CI dry run from a clean clone of 474102f with an empty HOME
+(``.ci/run``) passed: rc 0, 05:05 to 05:20.
 
 Not run
 =======

@@ -88,8 +88,7 @@ configurations and the flow of every level through GDS with an ECO stage;
 `make signoff`, which builds and judges every level from a clean checkout
 and runs every own check, with SIGNOFF PASS at every level on the current
 RTL (R30); every own check with its failure case; the run excerpts; `make
-handoff`, the pin-order check and `make port-slack` on R29's databases, whose sign-off figures R30 repeats; the release
-note of 1.0 (`doc/release.rst`, tag v1.0 at a182578). No ECO script or
+handoff`, the pin-order check and `make port-slack` on R30's databases; the release note of 1.0 (`doc/release.rst`, tag v1.0 at a182578). No ECO script or
 patch of an earlier metal change exists, so none is kept outside the
 build.
 
