@@ -149,8 +149,9 @@ their bodies line for line, so only their first lines changed. The
 integration notes' figures from R29 (budgets as met, tracker pins, clock
 latencies, IR drop, power, scan chains, size) are R30's too and name R30.
 
-A CI dry run from a clean clone of 474102f with an empty HOME
-(``.ci/run``) passed: rc 0, 05:05 to 05:20.
+CI dry runs (``.ci/run`` with an empty HOME) from clean clones of
+474102f (rc 0, 05:05 to 05:20, beside the top's build) and of b3c8157,
+which holds this record (rc 0, 08:47 to 09:00).
 
 Not run
 =======

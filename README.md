@@ -65,8 +65,8 @@ check found nothing to compare in that run (N/A, its run started before
 the clone had the original of the locked limits beside it); it passed in a
 run of its own on the same clone (`signoff run signoff/are_tracker.toml
 --only lock`), and the lane's and top's runs passed it. A CI dry run
-from a clean clone of 474102f with an empty HOME passed (`.ci/run`, rc 0,
-05:05 to 05:20); later commits change documents and run records only.
+from a clean clone of b3c8157 with an empty HOME passed (`.ci/run`, rc 0,
+08:47 to 09:00); later commits change documents only.
 
 The RTL was frozen at commit 882da4c (specification, section 15); the
 later changes are 1ebae45 (narrowed after it), which keeps `res_ready` out
@@ -172,8 +172,8 @@ verdict reader, `signoff run --only
 lock,design,bench,coverage,mutants` at every level, `signoff run --early` at
 every level, the lane through global placement and the floorplan check on it,
 and the floorplan check on a bad input, which must fail. From a clean clone
-of 474102f with an empty HOME it passed in about 910 s (`.ci/run`, rc 0,
-05:05 to 05:20).
+of b3c8157 with an empty HOME it passed in about 790 s (`.ci/run`, rc 0,
+08:47 to 09:00).
 
 `build/` holds every result and is not committed. A stage of the flow is run
 again when the content of its inputs changes.
